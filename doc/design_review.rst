@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the
+requirements and the plan. A second review of the plan followed. Each finding below was worked through a
+concrete case, and the plan and the specification now carry its fix. The last column names the bench run or
+flow run that covers it; a run marked "milestone 2" does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The SSD answers the bridge's own configuration or register read with a CplD, which was dropped, so the
+       bridge never enables the SSD.
+     - high
+     - Eight-entry receive mailbox for completions and messages of at most 2 DW, read over the ring. Larger
+       ones and overflow are dropped and counted.
+     - bench ``link_errors`` and ``ring``: a CplD and a message read back, mailbox overflow counted
+   * - R2
+     - On x4 a COM can sit in any symbol slot. Forcing it to slot 0 either adds pad symbols (a 600 ppm fast
+       lane overflows after about 13,000 cycles) or loses the END of the TLP before it.
+     - high
+     - No word alignment. The packers drop and add SKP symbols in any slot and the deskew stage finds COM in
+       any slot.
+     - bench ``ppm_fast`` and ``ppm_slow``
+   * - R3
+     - Splitting "up to the next 64-byte boundary, capped by the payload limit" never exceeds 64 bytes, so a
+       4 KB read takes 320 cycles, not 272.
+     - high
+     - length = min(remaining, floor((address + limit) / 64) x 64 - address).
+     - bench ``workload`` (figure ``read4k_cycles``) and ``ordering`` (unaligned splits at 128 and 256)
+   * - R4
+     - Two write-queue slots give 2 PH and 32 PD credits, which with a flow-control loop of about 90 cycles
+       sustains about half the link's write rate.
+     - medium
+     - Kept. No requirement asks for line rate and a larger queue does not fit the write path's 13,000 cells.
+       The rate is measured and stated.
+     - bench ``workload`` (figure ``posted_bytes_per_cycle``)
+   * - R5
+     - The first header left at cycle 10 with its data at 12, a gap inside a TLP, and a 4 KB read took 273
+       cycles.
+     - low
+     - A header leaves only when its first data beat can follow in the next cycle.
+     - bench ``workload`` (figure ``first_header_cycles``) and the no-gap check of the completion checker
+   * - R6
+     - Two DLLPs can end in one 16-symbol cycle but the port carries one.
+     - low
+     - Four-entry DLLP queue with an overflow count.
+     - bench ``link_errors``: DLLP pairs in one cycle
+   * - R7
+     - With a toggle handshake, a core reset alone replays the ring's last write, and a ring reset alone
+       repeats or tears an access.
+     - high
+     - Each side sees the other's reset through a synchronizer; held data is not reset; the ring node
+       answers busy while the core is in reset. Second review case 5 refines the reload rule.
+     - bench ``resets``: each reset alone in every cycle of a ring transfer
+   * - R8
+     - A core reset alone cleared the expected sequence number while the link stayed up, so traffic never
+       resumed.
+     - high
+     - A core reset is a link-down event and the link partner restarts at sequence number 0.
+     - bench ``resets``: core reset in mid-traffic, then traffic resumes intact
+   * - R9
+     - An asynchronous reset edge on the registers driving a macro, inside its setup and hold window, tears a
+       buffer write or writes another row.
+     - medium
+     - Every core register takes a reset whose assertion is synchronized; address, data and mask registers
+       at the macro pins are not reset.
+     - bench ``resets``: core reset in each cycle of a buffer write, contents checked
+   * - R10
+     - A TLP with a good LCRC but a bad length, an oversized payload, a 4 KB crossing or EP set acted as a good
+       request, and a read that overran its window returned another stream's data.
+     - medium
+     - Malformed and poisoned verdicts drop, count and report; a read that leaves its window gets UR.
+     - bench ``link_errors``
+   * - R11
+     - The tracker and write-queue regions held 83% and 112% of their area in cells, because the cell estimate
+       leaves out about 15,000 flops.
+     - high
+     - Cells planned at about 2.3 mm2 after tree and repair; core and regions sized from flop counts.
+     - placement run: per-region density and the floorplan check
+   * - R12
+     - Bank 0's channel had one exit for about 455 nets against 476 tracks.
+     - high
+     - The channel holds only the macro-pin registers; the arbiter sits in the corridor.
+     - global route: overflow map around bank 0
+   * - R13
+     - The locked cell ceiling lets synthesis pass at up to 300,000 cells, beyond the one-level capacity of
+       about 150,000.
+     - medium
+     - No change to the ceiling. The planned size is held by the cell count at the first synthesis, with
+       ``TRACKER_ENTRIES`` set nearest to 100,000 cells.
+     - first synthesis: cell count in its run record
+   * - R14
+     - A facing pair is 482.68 um tall in a 482 um band, so the outer macros left the core.
+     - low
+     - Bands of 483 um and spaces of 785 um with halos.
+     - floorplan check (macros inside the core, legal)
+   * - R15
+     - The clock budget gave the trunk 1.5 ns and the local tree 1.2 ns, which five levels at fanout 8 cannot
+       meet; the macro hold figures were wrong.
+     - low
+     - Trunk 0.8 ns, local tree 1.9 ns; macro hold 1.05 ns at slow and 0.41 ns at fast.
+     - clock report of the routed design (milestone 2)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Posted credits returned as lines drain: messages and dropped writes never return theirs, so writes stop
+       for good, and an unaligned 256-byte write drains 17 lines for 16 credits, so the surplus grows until
+       the sender's modulo-4096 check fails.
+     - high
+     - Every posted TLP that consumed credits returns exactly one header credit and ceil(payload / 16 bytes)
+       data credits, a stored one when its slot frees, every other one at once.
+     - bench ``workload`` and ``link_errors``: the link partner counts its credits and checks that they
+       balance at the end
+   * - S2
+     - A replayed write needs no credit. Arriving while both slots are full, it overwrote an accepted write.
+     - high
+     - A TLP that arrives with no free slot is never written. The framer still reports it.
+     - bench ``link_errors``: replay of an accepted write while both slots are full
+   * - S3
+     - A core reset abandons AXI bursts that the buffer manager still has open.
+     - medium
+     - ``core_rst_n`` is the AXI interface's reset, as AXI4 requires one reset for both sides. The
+       integration notes require the buffer manager to be reset with it.
+     - specification rule; bench ``resets`` resets its AXI manager with the core
+   * - S4
+     - Asynchronous reset of the logic feeding the bank-port registers can change their inputs inside the
+       setup window and write a wrong line.
+     - medium
+     - Every ``core_clk`` register resets synchronously; only the port handshakes are gated by the
+       asynchronous reset.
+     - bench ``resets``: core reset in each cycle of a buffer write
+   * - S5
+     - Both ring handshake flops copy each other during reset, so a pulse circulates and causes a false
+       access.
+     - high
+     - Only the side in reset reloads its flop; the other holds and starts no access; both clear when both
+       are in reset.
+     - bench ``resets``: ring reset and core reset in every cycle of a ring transfer
+   * - S6
+     - The write fence stamp has room for about 3 bits and wraps while a read waits, which can hang the read.
+     - high
+     - A read waits only while its stamp lies after the committed count and up to the received count, modulo
+       16. Once passed, the fence stays passed in the tracker entry.
+     - tracker pipeline model (counterexample without the fix); bench ``ordering``: many writes while a read
+       waits

@@ -1,0 +1,367 @@
+hydroid_rxtl interface
+======================
+
+hydroid_rxtl receives the SSD's PCIe traffic on four PIPE lanes, stores its memory writes in a 32 KB data
+buffer, answers its memory reads with completions to the transmit layer, and reports every received TLP and
+DLLP to the link layer. The USB side reaches the same buffer through a 128-bit AXI4 subordinate port, and
+the bridge's controller sets the block up over a daisy-chained register ring. This page gives what is seen at
+the ports and registers, fully enough to build a testbench from. The plan (``doc/plan.rst``) explains how the
+block is built.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - 8 ns (40 ns in scan shift)
+     - PHY PCLK. Every port but the PIPE and ring ports is timed on it.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 8 ns, within 600 ppm of ``core_clk``
+     - Recovered clock of lane N, asynchronous to ``core_clk``.
+   * - ``ring_clk``
+     - 40 ns
+     - Register ring, asynchronous to the other clocks.
+
+All resets are active low and assert asynchronously. A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, it
+   * - ``core_rst_n``
+     - 24 ``core_clk`` cycles
+     - is a link-down event. It clears every ``core_clk`` unit, the register file, the framer's expected
+       sequence number, the read sides of the elastic buffers, the pending store, tracker and header store,
+       and the AXI port. The lanes' write sides are held. Buffer contents stay. Ready and valid outputs go
+       low at once and stay low until three cycles after release. The link partner restarts its sequence
+       numbers at 0 and retrains (TS1, TS2, then SKP ordered sets), so the deskew stage can align again.
+   * - ``rx_rst_nN``
+     - 16 ``rx_clkN`` cycles
+     - restarts lane N's elastic buffer on both sides through a handshake. The deskew stage loses alignment
+       and the TLP in progress is lost (reported with status 7 if its sequence number had arrived) until the
+       lanes realign on the next ordered set.
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+     - abandons the ring frame in progress. Register values stay.
+
+``core_rst_n`` is also the reset of the AXI interface (ARESETn). AXI4 gives both sides of an interface one
+reset, so the buffer manager must be in reset whenever ``core_rst_n`` is low. A burst open at the manager
+across a core reset is abandoned by both sides.
+
+No port accepts a transfer while the logic behind it is in reset. The first cycle in which a port may accept
+a transfer after ``core_rst_n`` rises is the third ``core_clk`` edge after release.
+
+Ports
+-----
+
+PIPE receive (west), per lane N, on ``rx_clkN``. Inputs are valid 1.0 to 3.2 ns after the ``rx_clkN`` edge at
+the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``pipe_rxN_data``
+     - 32
+     - Four decoded symbols, byte j in bits [8j+7:8j], byte 0 the earliest on the wire.
+   * - ``pipe_rxN_datak``
+     - 4
+     - K flag of each symbol.
+   * - ``pipe_rxN_valid``
+     - 1
+     - Symbols are present this cycle.
+   * - ``pipe_rxN_status``
+     - 3
+     - PIPE RxStatus. 3'b100 (decode error) and 3'b111 (disparity error) mark every symbol of the word bad.
+   * - ``pipe_rxN_elecidle``
+     - 1
+     - Electrical idle. No symbols are taken while it is high.
+
+Completions (east), on ``core_clk``, valid/ready. Outputs leave 3.6 ns before the edge; ``cpl_ready`` arrives
+by 4.4 ns after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``cpl_valid``, ``cpl_ready``
+     - 1, 1
+     - A beat moves on an edge where both are high. A beat held while ``cpl_ready`` is low does not change.
+   * - ``cpl_data``
+     - 128
+     - DW i in bits [32i+31:32i]; the first wire byte of a DW in bits [31:24].
+   * - ``cpl_sop``, ``cpl_eop``
+     - 1, 1
+     - First and last beat of a completion. A completion without data is one beat with both set.
+   * - ``cpl_keep``
+     - 4
+     - DWs valid in the beat: 4'b0111 on the header beat, 4'b1111 on full data beats.
+
+Link-layer reports (east), on ``core_clk``, output delay 3.6 ns. They are one-cycle pulses with no ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``dll_seq_valid``
+     - 1
+     - One pulse for every received TLP that began with STP, in the cycle its last beat leaves the framer.
+   * - ``dll_seq_num``
+     - 12
+     - The sequence number as received.
+   * - ``dll_seq_status``
+     - 3
+     - 0 accepted, 1 duplicate, 2 out of sequence, 3 bad LCRC, 4 nullified, 5 malformed, 6 poisoned, 7 framing
+       error.
+   * - ``dll_dllp_valid``, ``dll_dllp_data``
+     - 1, 32
+     - A received DLLP with a good CRC, its four bytes with the first in bits [31:24]. At most one a cycle,
+       from a four-entry queue.
+   * - ``dll_credit_ph``
+     - 1
+     - One posted header credit returned.
+   * - ``dll_credit_pd``
+     - 5
+     - This many posted data credits returned (0 to 16).
+   * - ``dll_credit_nph``, ``dll_credit_npd``
+     - 1, 1
+     - One non-posted header credit, one non-posted data credit returned.
+
+AXI4 subordinate (north), on ``core_clk``, 4.0 ns each way. The usual AXI4 names with prefix ``axi_``:
+AW (``awvalid``, ``awready``, ``awid[1:0]``, ``awaddr[15:0]``, ``awlen[7:0]``, ``awsize[2:0]``,
+``awburst[1:0]``), W (``wvalid``, ``wready``, ``wdata[127:0]``, ``wstrb[15:0]``, ``wlast``), B (``bvalid``,
+``bready``, ``bid[1:0]``, ``bresp[1:0]``), AR as AW, and R (``rvalid``, ``rready``, ``rid[1:0]``,
+``rdata[127:0]``, ``rresp[1:0]``, ``rlast``).
+
+Register ring (south), on ``ring_clk``, 16 ns each way: ``ring_in_valid``, ``ring_in_data[7:0]``,
+``ring_out_valid``, ``ring_out_data[7:0]``.
+
+Test (south): ``scan_en``, ``scan_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``. In functional use
+``scan_mode`` and ``scan_en`` are 0 and ``scan_out`` is 0.
+
+Receive path
+------------
+
+The link partner stripes each packet over the four lanes, symbol k on lane k mod 4. The block keeps the
+lanes' fill near half by dropping or adding SKP symbols of SKP ordered sets, aligns the lanes on the COM of
+TS1, TS2 and SKP ordered sets, and absorbs up to 8 ns of lane-to-lane skew. Ordered sets never reach the
+framer. A lane whose elastic buffer overflows or underflows counts the event. Sustained traffic with lanes
+600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol times never does.
+
+The framer checks each TLP's LCRC and sequence number and reports it on ``dll_seq_*``. The expected
+sequence number starts at 0 after a core reset. A TLP is
+
+- accepted if its LCRC is good and its number is the expected one, which then advances;
+- a duplicate if its number lies in the 2,048 numbers before the expected one (modulo 4096);
+- out of sequence otherwise;
+- bad LCRC if its LCRC is wrong (this wins over the sequence checks);
+- nullified if it ends with EDB and an inverted LCRC;
+- malformed if it is otherwise accepted but its length field disagrees with the DWs received, its payload
+  exceeds the payload limit, a memory request crosses a 4 KB boundary, or its type is unknown;
+- poisoned if it is otherwise accepted and has EP set;
+- a framing error if it holds an error symbol or a K symbol other than END or EDB, or has no END.
+
+Malformed and poisoned TLPs advance the expected sequence number, because their LCRC and number were good.
+Only accepted TLPs act, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLP
+     - Outcome
+   * - MWr hitting an enabled window with write rights, wholly inside its region
+     - Stored in the buffer once the whole TLP has been accepted.
+   * - MWr that misses every window or leaves its window's region
+     - Dropped and counted (``no_window`` or ``region_overrun``).
+   * - MRd hitting a window with read rights, wholly inside its region
+     - Answered with successful completions.
+   * - MRd that misses, leaves its region or lacks read rights; MRdLk; CfgRd0/1, CfgWr0/1, IORd, IOWr
+     - One Unsupported Request completion without data.
+   * - Cpl or CplD with at most 2 DW of data; Msg or MsgD with at most 2 DW
+     - Pushed into the receive mailbox, or dropped and counted (``mailbox_full``) when it holds eight.
+   * - Larger Cpl, CplD, Msg, MsgD
+     - Dropped and counted (``mailbox_large``).
+
+Windows
+-------
+
+Eight windows map PCIe addresses onto the buffer. Window w is enabled when its page count is not 0, and is hit
+by address A when base <= A < base + pages x 4096, compared over all 64 bits. The buffer byte address is
+offset x 4096 + (A - base), modulo 32 KB. Bases and offsets are 4 KB aligned, so the low 12 bits of a PCIe
+address and its buffer address agree. A request is inside its region when every byte of it lies in the
+window. Windows are checked on the TLP's first beat. A window register written over the ring applies to every
+TLP whose header leaves the framer after the register write has completed at the core side; a TLP already in
+the decoder uses the values it saw.
+
+Writes enter the buffer as 16-byte lines with byte enables from the first and last DW byte enables. The
+buffer is little-endian: the PCIe payload byte at the lowest address is the lowest byte of the line.
+
+Completions
+-----------
+
+A read of n bytes at address A (the first enabled byte) is answered by completions in address order. Each
+ends at the last 64-byte boundary within the payload limit P (128 or 256 bytes, register ``CONTROL``) or at
+the end of the read, so a completion starting at address a carries
+
+    length = min(remaining, floor((a + P) / 64) x 64 - a) bytes
+
+rounded out to whole DWs. For example, a read of 300 bytes at 0x1234 with P = 256 gives completions of 204
+bytes (0x1234 to 0x12ff) and 96 bytes. Completions of one tag leave in address order; completions of
+different tags may interleave.
+
+Every completion starts with a header beat holding the three DWs of the PCIe completion header: CplD (or Cpl
+for UR), TC and attributes of the request, length in DW, completer ID from ``CONTROL``, status (successful or
+UR), BCM 0, byte count (the bytes that remain of the request, including this completion, 4096 as 0), requester
+ID and tag of the request, and the lower address (bits [6:0] of the completion's first byte address; 0 for
+UR). Data beats follow, with data DW0 the DW that holds the lower address. A completion never has a gap once
+its header has gone, and completions follow one another without an idle cycle while ``cpl_ready`` is high.
+
+A 4 KB read at a 256-byte limit leaves in 16 completions of 17 beats, 272 cycles from its first header beat
+to its last data beat. On an idle block the first header beat of a read is on ``cpl_valid`` 11 cycles after
+the cycle of the read's ``dll_seq_valid`` report, within the limit of 13.
+
+A read waits until every posted write accepted before it has been written into the buffer, so it always
+returns the data of those writes.
+
+Credits
+-------
+
+Every posted TLP (MWr, Msg, MsgD) reported as accepted, malformed or poisoned returns exactly one posted header
+credit and ceil(payload DWs / 4) posted data credits. A stored write returns them when its slot in the write
+queue has drained into the buffer, every other one at once. Every non-posted TLP reported as accepted returns
+one non-posted header credit, and one data credit if it carried data (CfgWr, IOWr), when the tracker takes it
+from the pending store. Malformed or poisoned non-posted TLPs return theirs at once. Duplicates, out of
+sequence, bad LCRC, nullified and framing-error TLPs return nothing, because the link partner consumed no
+credit for them. At most one credit of each header kind is returned a cycle; returns that meet wait a cycle.
+
+The write queue holds two TLPs of up to 256 bytes, so the link layer advertises 2 posted header credits and 32
+posted data credits. A TLP that arrives while both slots are full is never written. The link partner can only
+send one when it replays a TLP that was already accepted (a duplicate), so nothing is lost; if such a TLP is
+nonetheless accepted it is counted (``queue_overflow``) and dropped. The pending store holds 256 reads.
+
+AXI port
+--------
+
+The port follows the AXI4 subset of the reference document "AXI Engine Verification Campaign" (sections "AXI
+rule", "This design" and "Write engine rule"), widened to 128-bit data and 16 strobes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Map
+     - 0x0000 to 0x7fff is the buffer. Any other address completes with DECERR (3) and writes nothing; its
+       reads return zero data.
+   * - Bursts
+     - Size 4 (16 bytes), address aligned to 16 bytes, FIXED or INCR of 1 to 4 beats, WRAP of 2 or 4 beats,
+       inside one 4 KB page. A burst outside this subset completes with SLVERR (2) on every beat, writes
+       nothing and reads zero data.
+   * - Write buffers
+     - Two AW descriptors, four W beats, two B responses. AWREADY is 1 while fewer than 2 descriptors are
+       stored; WREADY while fewer than 4 beats are stored. A W beat may arrive before its address.
+   * - Write beats
+     - Exactly AWLEN + 1 beats make a burst, whatever WLAST says. A wrong WLAST makes that beat and the rest of
+       its burst SLVERR, and those beats write nothing. Earlier beats stay written.
+   * - Responses
+     - One B per burst, DECERR, else SLVERR, else OKAY. The last beat of a burst waits while the B buffer is
+       full.
+   * - Reads
+     - ARREADY is 1 while fewer than 4 read bursts are outstanding. R beats return in AR order, so responses
+       of one ID keep request order.
+
+Each beat is one line access at the bank. A read beat returns the line as it was at that access.
+
+Register ring
+-------------
+
+A ring frame is eight bytes, each taken on a ``ring_clk`` edge with ``ring_in_valid`` high: byte 0 is
+{write, hop[6:0]}, bytes 1 and 2 the register address (high byte first), bytes 3 to 6 the data (bits 31:24
+first), and byte 7 the status. The block takes whole frames. A frame with hop not 0 leaves unchanged but for
+hop - 1. A frame with hop 0 is for this block: it performs the access and the frame leaves with the read data
+(the written data for a write) and a status of 0 (done), 1 (busy, the core is in reset and nothing was done)
+or 2 (no register at that address). Frames leave with ``ring_out_valid`` high on eight consecutive edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - Read only, 0x48520001.
+   * - 0x0004
+     - ``CONTROL``
+     - [0] payload limit 256 bytes (0: 128 bytes), [31:16] completer ID. Reset 0.
+   * - 0x0008
+     - ``STATUS``
+     - Read only. [3:0] lanes in reset, [4] lanes aligned, [11:8] mailbox entries.
+   * - 0x0010 + 4k
+     - ``COUNT`` k
+     - Read only, 16-bit saturating event counter k. A write of any value clears it.
+   * - 0x0100 + 16w
+     - ``WIN_BASE_LO`` w
+     - [31:12] base address bits 31:12 of window w.
+   * - 0x0104 + 16w
+     - ``WIN_BASE_HI`` w
+     - Base address bits 63:32.
+   * - 0x0108 + 16w
+     - ``WIN_CTRL`` w
+     - [3:0] pages (0 off, 1 to 8), [6:4] buffer offset in pages, [8] read rights, [9] write rights.
+   * - 0x0200
+     - ``MBX_STATUS``
+     - Read only, [3:0] entries in the receive mailbox.
+   * - 0x0204
+     - ``MBX_POP``
+     - A write removes the oldest entry.
+   * - 0x0220 + 4i
+     - ``MBX_DATA`` i
+     - Read only, DW i (0 to 5) of the oldest entry: header DW0 to DW3 (DW3 is 0 for a 3-DW header), then
+       data DW0 and DW1.
+
+Event counters, by k: 0 bad LCRC, 1 duplicate, 2 out of sequence, 3 nullified, 4 malformed, 5 poisoned,
+6 framing error, 7 bad DLLP CRC, 8 DLLP queue overflow, 9 no window, 10 region overrun, 11 mailbox large,
+12 mailbox full, 13 Unsupported Request, 14 write queue overflow, 15 pending store full, 16 to 19 lane 0 to 3
+overflow, 20 to 23 lane underflow, 24 to 27 lane decode error, 28 deskew error.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - PCIe write, then PCIe read of the same line
+     - The read returns the written data. A read waits until every write accepted before it has reached the
+       buffer.
+   * - PCIe read, then PCIe write of the same line
+     - The order is free. The read's data may or may not include the write.
+   * - PCIe write against an AXI write of the same line
+     - The order is free. Each bank takes one access a cycle; the later access wins, byte by byte.
+   * - PCIe write against an AXI read of the same line
+     - The order is free. The AXI beat returns the line as it was at its own access.
+   * - AXI write, then AXI read of the same line
+     - A read whose AR handshake comes after the B response of the write returns the written data.
+       Otherwise the order is free.
+   * - A window changed over the ring while a request uses it
+     - A TLP uses the window as it was when its header left the framer.
+   * - Tag reuse
+     - Tags are not checked. Two reads with one tag are answered in arrival order of each read's
+       completions, and their completions may interleave.
+   * - Receive mailbox full
+     - The entry is dropped and ``mailbox_full`` counts it.

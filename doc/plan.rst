@@ -1,0 +1,343 @@
+hydroid_rxtl plan
+=================
+
+hydroid_rxtl is the PCIe Gen2 x4 root-port receive path and inbound-request servicer of the USB-to-NVMe
+bridge, built in IHP SG13G2 at a 125 MHz core clock. The SSD's memory writes land in a 32 KB data buffer, its
+memory reads are answered with completions to the transmit layer, and the USB side reaches the same buffer
+through a 128-bit AXI4 subordinate port. The block is one flat level of about 100,000 cells and 13 SRAM
+macros. What the ports and registers show is specified in ``doc/interface.rst``; this page is the
+specification of how the block is built, with its floorplan and clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+     - Planned cells
+   * - Lane front, x4
+     - ``rx_lane``
+     - ``rx_clkN`` write, ``core_clk`` read
+     - 12,000 with deskew
+   * - Deskew
+     - ``lane_deskew``
+     - ``core_clk``
+     - (in lane front)
+   * - Framer
+     - ``tlp_framer``
+     - ``core_clk``
+     - 9,000
+   * - Decoder
+     - ``req_decoder``
+     - ``core_clk``
+     - 7,000
+   * - Read tracker and pending store
+     - ``read_tracker``, ``pending_store``
+     - ``core_clk``
+     - 45,000 at 32 entries
+   * - Completion builder and header store
+     - ``cpl_builder``, ``header_store``
+     - ``core_clk``
+     - 12,000
+   * - Write path and bank ports
+     - ``write_queue``, ``bank_port`` x4
+     - ``core_clk``
+     - 13,000
+   * - AXI port
+     - ``axi_port``
+     - ``core_clk``
+     - about 4,000
+   * - Ring and registers
+     - ``ring_node``, ``reg_file``
+     - ``ring_clk``, ``core_clk``
+     - about 2,500 plus the mailbox
+
+Wrappers hold every kit cell that the RTL names: ``sram_sp_512x64`` and ``sram_tp_256x32`` for the macros,
+``sync_cell`` (two flops) and ``reset_sync``. ``TRACKER_ENTRIES`` (32 planned, 8 to 40 accepted) is the one
+parameter, and is set at the first synthesis to bring the block nearest 100,000 cells.
+
+Data flow
+---------
+
+Each lane's elastic buffer is 16 words of four 9-bit symbols, written on ``rx_clkN`` and read on
+``core_clk``, with its fill held near half. A COM can arrive in any of the four symbol slots, because TLP and
+DLLP lengths move the ordered sets around, so nothing relies on word alignment. The write side drops SKP
+symbols of a SKP ordered set while the buffer is more than half full, and the read side inserts them while it
+is less than half full, in whatever slot they sit. Each side keeps up to three symbols of residue in a packer,
+so both pointers count whole words, step by at most one a cycle and cross as Gray codes.
+
+At 600 ppm a lane gains or loses one symbol every 1,667 symbol times, while the link partner sends a SKP
+ordered set every 1,180 to 1,538 symbol times, so every slip is absorbed at the next ordered set with the
+buffer never more than two words off half. Overflow and underflow are counted, never silent.
+
+The deskew stage removes ordered sets symbol by symbol, aligns the four lanes on the COM of TS1, TS2 and SKP
+ordered sets, absorbs up to 8 ns (one word) of lane skew plus the buffers' slips, and hands 16 symbols a
+cycle to the framer. On x4 every packet starts on lane 0, so a packet starts in one of four symbol times of a
+16-symbol word. The framer realigns each TLP so its header starts in DW0, checks LCRC and the DLLP CRC, keeps
+the next expected sequence number, and reports every TLP on ``dll_seq_*`` in the cycle its last beat leaves.
+
+The decoder matches the address against the eight windows in one cycle and translates it in the next. Writes
+stream into the write queue as buffer lines, realigned and byte-swapped into the buffer's little-endian order.
+Reads become 64-bit descriptors in the pending store, a 256-entry queue in two 256x32 macros with a bypass
+when empty.
+
+The write queue holds two full-payload TLPs (2 x 17 lines of 128 bits with byte enables) and releases a TLP to
+the banks only after the framer's verdict, so a bad TLP never changes the buffer. The decoder counts the
+writes it commits to the queue and stamps each read with that count (4 bits); the queue counts the writes it
+has drained. A read waits only while its stamp lies after the drained count and up to the received count,
+modulo 16, and once passed the fence stays passed in its tracker entry. At most two writes are ever
+undrained, so a stale stamp can delay a read by at most the drain of two writes and never hangs it.
+
+The tracker loads a descriptor into one of ``TRACKER_ENTRIES`` entries. Each entry precomputes its next
+completion one cycle after it changes, ending at the last 64-byte boundary within the payload limit or at the
+end of the read. In one cycle the grant picks one eligible entry among all entries by rotating priority,
+pushes its descriptor into the header store and loads its precomputed next state. An entry granted in one
+cycle is ineligible in the next. An entry is eligible only when the header store has room and its fence has
+passed, so completions of one tag leave in address order while tags interleave.
+
+The header store is a 256-entry queue of 96-bit completion descriptors in three 256x32 macros. The builder
+sends one header beat and then one beat per 16 bytes, realigning data to the completion's first DW. It
+prefetches the next descriptor and issues bank reads three cycles ahead into a four-entry output queue, and
+sends a header only when its first data beat can follow in the next cycle. Back-to-back 256-byte completions
+therefore leave with no bubble, and a 4 KB read leaves in 16 x 17 = 272 cycles.
+
+Read latency
+------------
+
+Cycles count from the cycle in which the read's last beat leaves the framer, which is also the cycle of its
+``dll_seq_valid`` report. The first completion header must be on ``cpl_valid`` within 13 cycles on an idle
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - framer output register, sequence report
+   * - 1, 2
+     - decoder: window match, then translation
+   * - 3
+     - pending store bypass
+   * - 4, 5
+     - tracker: entry load, then precompute
+   * - 6
+     - grant
+   * - 7
+     - header store bypass
+   * - 8
+     - builder: descriptor register, first bank read issued
+   * - 9, 10
+     - bank-port register, macro access and capture
+   * - 11
+     - ``cpl_valid`` with the header beat
+   * - 12
+     - first data beat
+
+Two cycles remain for stages that placement may call for.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Slow read access
+   * - Data buffer, four 128-bit banks of 512 lines
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - 784.48 x 191.34
+     - 6.42 ns
+   * - Completion headers, 256 x 96
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 3
+     - 702.83 x 136.97
+     - 5.26 ns
+   * - Pending reads, 256 x 64
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+     - 5.26 ns
+
+The macros cover 1.68 mm2. Buffer byte address ``a[14:0]`` selects bank ``a[5:4]`` and row ``a[14:6]``, and
+the two macros of a bank hold bytes 0 to 7 and 8 to 15 of a line, so consecutive lines rotate through the
+banks and a sequential completion never meets itself at a bank. Partial writes use the bit mask.
+
+Each bank takes one access a cycle, granted in the order builder read, write queue, AXI, with AXI promoted
+above the write queue after 16 cycles of waiting. The builder always wins, so a completion never stalls at a
+bank; the write queue and the AXI port wait at most a few cycles, because a sequential completion visits a
+bank one cycle in four. Because the read access takes 6.42 ns of the 8 ns period, read data is registered at
+the macro pins with no logic in front, and every macro input is driven from a bank-port register. Those
+registers never change on an asynchronous reset edge: their enables reset synchronously, and address, data
+and mask are not reset, so a write in flight at a reset either completes or never starts. ``A_DLY`` is tied to
+1, the BIST pins are held off, and the memory enables are low in scan shift.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Tree
+   * - ``core_clk``
+     - PHY PCLK, south-west corner
+     - 8 ns (40 in shift)
+     - Scripted trunk from the corner to the die centre on Metal4 and Metal5 with a double-width rule, taps
+       feeding the tree builder. Insertion at most 3.0 ns, skew at most 0.6 ns over every sink, macro clock
+       pins included.
+   * - ``rx_clkN``
+     - PHY, beside lane N
+     - 8 ns (40 in shift)
+     - Local tree inside lane N's region. Insertion at most 2.7 ns, skew at most 0.5 ns.
+   * - ``ring_clk``
+     - ring, south
+     - 40 ns
+     - Small tree in the south-west.
+
+Setup uncertainty is 240 ps (1 ns on ``ring_clk``) and hold uncertainty 50 ps. Setup is timed at the slow
+corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast, in both modes.
+
+The farthest ``core_clk`` sinks, the AXI flops and header macros in the north-east, lie about 4.7 mm of
+Manhattan distance from the root. About 15,000 sinks at the kit's fanout limit of 8 need five levels below
+each tap (8 to the fifth is 32,768), so we budget 0.8 ns for the trunk and 1.9 ns for the local tree, which
+leaves 0.3 ns under the 3.0 ns limit. PIPE data changes 1.0 ns after ``rx_clkN`` at the pin, so the lane trees
+are kept short (about 1 ns) and the lane inputs get hold delay where the fast corner asks for it.
+
+Crossings
+---------
+
+Eight Gray buses cross: for each lane, the write pointer into ``core_clk`` and the read pointer into
+``rx_clkN``. Each bus's launch register and first synchronizer stage are placed together at the east edge of
+its lane region. The constraints bound each bus with ``set_max_delay 6.0 -ignore_clock_latency`` and remove
+its hold check, and a script reports each bus's arrival spread (at most 1.0 ns) and delay (at most 6.0 ns)
+from the routed, extracted database. A Gray bus may be sampled at any time because only one bit changes per
+step; the 1.0 ns spread keeps the bits of one step inside one ``core_clk`` period with margin. Other
+crossings are the reset synchronizers, the lane reset handshakes, the ring request and acknowledge toggles
+with held data, and the lane error toggles, all through ``sync_cell``.
+
+Resets
+------
+
+Every reset is active low and asserts asynchronously. ``reset_sync`` gives each domain a reset that asserts at
+once and releases on the second edge. In ``core_clk`` one more flop gives ``core_srst_n``, whose assertion is
+also synchronized, and every core register resets synchronously on it. Only the port handshakes (ready,
+valid and credit pulses) are gated by the asynchronous reset, so they drop at once. This keeps every input of
+the macro-pin registers stable around a clock edge when the reset asserts.
+
+The minimum length of each reset is the longest chain it must clear:
+
+- ``core_rst_n``: 3 ``core_clk`` cycles to reach ``core_srst_n``, then one cycle clears every core register.
+  The ring node must also see the core reset, through a two-flop synchronizer on ``ring_clk`` (three edges,
+  120 ns at most), before it answers busy. That sets the minimum at 24 ``core_clk`` cycles (192 ns).
+- ``rx_rst_nN``: the lane's reset handshake, two flops each way between ``rx_clkN`` and ``core_clk``, plus the
+  pointer restart, within 16 ``rx_clkN`` cycles.
+- ``ring_rst_n``: 3 ``ring_clk`` cycles to clear the node, and the core side must see it through two flops on
+  ``core_clk``; 16 ``ring_clk`` cycles cover both.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` ``scan_mode`` and ``scan_en`` are 0. In ``shift`` every clock runs at
+25 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset synchronizers pass the port resets straight through,
+and the memory enables are held low. Scan uses 13 chains, each inside one clock domain (0 to 7 on
+``core_clk``, 8 to 11 on ``rx_clk0`` to ``rx_clk3``, 12 on ``ring_clk``), so no lockup latch is needed.
+Flops are swapped for scan flops after the floorplan and stitched by location after global placement, and no
+chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is sized so that cells and macros fill 62% of it, as a 1.5:1 rectangle with its long edges north and
+south. The specification's 1.8 mm2 of cells leaves out the flops that the plan fixes (about 15,000 at 63.5 um2
+after the scan swap), so we plan for about 2.3 mm2 of cells after tree and repair. With 1.68 mm2 of macros
+that is 3.98 mm2, a core of 6.42 mm2, or about 3,100 x 2,070 um. The outline is set again from the measured
+area at RTL freeze.
+
+Macros are not rotated, since their power pins run upright on Metal4 and are crossed by the Metal5 straps.
+Each bank is a facing pair, in which the outer macro's pins and the inner macro's pins face a 100 um channel,
+so a pair is 483 um tall and needs 785 um with its halo. Because the macros block Metal1 to Metal4, vertical
+routing runs only in the corridors between them. Coordinates are core micrometres from the south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x range
+     - Content
+   * - north, y 1587 to 2070
+     - 0 to 785
+     - bank 0 pair, its only exit east
+   * -
+     - 785 to 1035
+     - corridor A: exits and arbiters of banks 0 and 1
+   * -
+     - 1035 to 1820
+     - bank 1 pair
+   * -
+     - 1820 to 2395
+     - AXI pins and ``axi_port``
+   * -
+     - 2395 to 3100
+     - header store, three macros
+   * - centre, y 483 to 1587
+     - 0 to 350
+     - lane regions, lane 0 north, each about 276 um tall, with its pins and ``rx_clkN``
+   * -
+     - 350 to 950
+     - deskew, framer
+   * -
+     - 950 to 1650
+     - decoder, write queue
+   * -
+     - 1650 to 2650
+     - read tracker
+   * -
+     - 2650 to 3100
+     - builder, east pins
+   * - south, y 0 to 483
+     - 0 to 300
+     - ``core_clk`` root, resets, ring and test pins, ``ring_node``
+   * -
+     - 300 to 1085
+     - bank 2 pair
+   * -
+     - 1085 to 1335
+     - corridor B
+   * -
+     - 1335 to 2120
+     - bank 3 pair
+   * -
+     - 2120 to 2395
+     - corridor C
+   * -
+     - 2395 to 3100
+     - pending store pair, with tracker logic above it
+
+Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps and TopMetal1 straps, with the block's supply pins on TopMetal1. A
+Metal5 macro grid crosses the SRAMs' upright Metal4 supply pins. The chip feeds the block where its TopMetal2
+crosses the TopMetal1 straps, and static drop must stay within 3% of the supply on each rail. The block's
+share of that limit is stated in the integration notes.
+
+Verification
+------------
+
+The ordering rules are model-checked in Murphi before the tracker RTL (``make model``): one model of the
+messages on one line with two tags, and one of the tracker's grant pipeline cycle by cycle. A SystemVerilog
+reference model of the block at transaction level feeds the testbench's scoreboard. The testbench is written
+from this specification and ``doc/interface.rst``. Its runs are listed in the README.
