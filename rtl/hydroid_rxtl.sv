@@ -331,6 +331,7 @@ module hydroid_rxtl #(
   write_queue u_write_queue (
     .clk                  (core_clk),
     .rst_n                (core_srst_n),
+    .scan_en              (scan_en),
     .wr_valid             (wr_valid),
     .wr_sop               (wr_sop),
     .wr_eop               (wr_eop),
