@@ -639,7 +639,6 @@ module hydroid_rxtl #(
   reg_file u_regs (
     .clk             (core_clk),
     .rst_n           (core_srst_n),
-    .core_arst_n     (core_arst_n),
     .ring_req_toggle (ring_req_toggle),
     .ring_req_write  (ring_req_write),
     .ring_req_addr   (ring_req_addr),
