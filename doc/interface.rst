@@ -36,7 +36,7 @@ All resets are active low and assert asynchronously. A reset of one domain alone
      - Minimum length
      - Alone, it
    * - ``core_rst_n``
-     - 24 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles
      - is a link-down event. It clears every ``core_clk`` unit, the register file, the framer's expected
        sequence number, the read sides of the elastic buffers, the pending store, tracker and header store,
        and the AXI port. The lanes' write sides are held. Buffer contents stay. Ready and valid outputs go
@@ -189,7 +189,8 @@ Only accepted TLPs act, as the following table gives.
    * - MRd hitting a window with read rights, wholly inside its region
      - Answered with successful completions.
    * - MRd that misses, leaves its region or lacks read rights; MRdLk; CfgRd0/1, CfgWr0/1, IORd, IOWr
-     - One Unsupported Request completion without data.
+     - One Unsupported Request completion without data. Its byte count is the request's remaining bytes for a
+       memory read, and 4 with lower address 0 for configuration and I/O requests.
    * - Cpl or CplD with at most 2 DW of data; Msg or MsgD with at most 2 DW
      - Pushed into the receive mailbox, or dropped and counted (``mailbox_full``) when it holds eight.
    * - Larger Cpl, CplD, Msg, MsgD
@@ -231,7 +232,8 @@ its header has gone, and completions follow one another without an idle cycle wh
 
 A 4 KB read at a 256-byte limit leaves in 16 completions of 17 beats, 272 cycles from its first header beat
 to its last data beat. On an idle block the first header beat of a read is on ``cpl_valid`` 11 cycles after
-the cycle of the read's ``dll_seq_valid`` report, within the limit of 13.
+the cycle of the read's ``dll_seq_valid`` report, or 12 when its first data beat spans two buffer lines
+(a lower address whose DW is not the first of a 16-byte line), within the limit of 13.
 
 A read waits until every posted write accepted before it has been written into the buffer, so it always
 returns the data of those writes.
@@ -290,10 +292,18 @@ Register ring
 
 A ring frame is eight bytes, each taken on a ``ring_clk`` edge with ``ring_in_valid`` high: byte 0 is
 {write, hop[6:0]}, bytes 1 and 2 the register address (high byte first), bytes 3 to 6 the data (bits 31:24
-first), and byte 7 the status. The block takes whole frames. A frame with hop not 0 leaves unchanged but for
-hop - 1. A frame with hop 0 is for this block: it performs the access and the frame leaves with the read data
-(the written data for a write) and a status of 0 (done), 1 (busy, the core is in reset and nothing was done)
-or 2 (no register at that address). Frames leave with ``ring_out_valid`` high on eight consecutive edges.
+first), and byte 7 the status. The block takes whole frames. Every frame leaves with hop - 1, so a frame with hop not 0 passes on to the next node and
+an answered frame leaves with hop 127, which no later node takes. A frame with hop 0 is for this block: it
+performs the access and the frame leaves with the read data (the written data for a write) and a status of 0
+(done), 1 (busy, the core is in reset and nothing was done) or 2 (no register at that address). Frames leave
+with ``ring_out_valid`` high on eight consecutive edges. A frame may follow the previous one back to back,
+because an access completes within the eight cycles of the next frame's arrival.
+
+After ``ring_rst_n`` rises, the first byte of a frame may arrive on the third ``ring_clk`` edge or later.
+The node keeps no marker of frame boundaries other than its byte count, so a frame must never be cut short.
+After ``core_rst_n`` rises, the ring answers busy for up to three more ``ring_clk`` cycles, and an access
+answered busy must be sent again. Writes to read-only registers are ignored with status 0, a pop of an empty
+mailbox does nothing, and a counter cleared in the cycle of an event reads 0.
 
 .. list-table::
    :header-rows: 1

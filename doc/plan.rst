@@ -237,10 +237,12 @@ the macro-pin registers stable around a clock edge when the reset asserts.
 The minimum length of each reset is the longest chain it must clear:
 
 - ``core_rst_n``: 3 ``core_clk`` cycles to reach ``core_srst_n``, then one cycle clears every core register.
-  The ring node must also see the core reset, through a two-flop synchronizer on ``ring_clk`` (three edges,
-  120 ns at most), before it answers busy. That sets the minimum at 24 ``core_clk`` cycles (192 ns).
-- ``rx_rst_nN``: the lane's reset handshake, two flops each way between ``rx_clkN`` and ``core_clk``, plus the
-  pointer restart, within 16 ``rx_clkN`` cycles.
+  While the core is in reset the register file closes an open ring request as busy through the acknowledge
+  toggle, which needs the request's two-flop synchronizer on ``core_clk`` to settle (3 cycles). The lanes'
+  write sides need one cycle. We state 16 ``core_clk`` cycles, which covers these chains twice over.
+- ``rx_rst_nN``: every write-side flop of the lane resets asynchronously, and the restart handshake then
+  holds the write side on its own, so one ``rx_clkN`` cycle suffices. We state 16 ``rx_clkN`` cycles, so that
+  the link partner's reset pulse of any PHY serves.
 - ``ring_rst_n``: 3 ``ring_clk`` cycles to clear the node, and the core side must see it through two flops on
   ``core_clk``; 16 ``ring_clk`` cycles cover both.
 
