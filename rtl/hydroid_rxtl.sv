@@ -3,7 +3,7 @@
 // through the decoder and write queue, memory reads are answered by the tracker and the completion builder,
 // and the USB side reaches the same buffer through the AXI port.
 module hydroid_rxtl #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 40
 ) (
   input  logic        rx_clk0,
   input  logic        rx_rst_n0,
