@@ -204,8 +204,9 @@ by address A when base <= A < base + pages x 4096, compared over all 64 bits. Th
 offset x 4096 + (A - base), modulo 32 KB. Bases and offsets are 4 KB aligned, so the low 12 bits of a PCIe
 address and its buffer address agree. A request is inside its region when every byte of it lies in the
 window. Windows are checked on the TLP's first beat. A window register written over the ring applies to every
-TLP whose header leaves the framer after the register write has completed at the core side; a TLP already in
-the decoder uses the values it saw.
+TLP whose header leaves the framer two or more cycles after the write has taken effect in the register file;
+a TLP already in the decoder uses the values it saw. The ring answers a write well after that, so a TLP sent
+after the answer always sees the new window.
 
 Writes enter the buffer as 16-byte lines with byte enables from the first and last DW byte enables. The
 buffer is little-endian: the PCIe payload byte at the lowest address is the lowest byte of the line.

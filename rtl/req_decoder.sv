@@ -87,23 +87,29 @@ module req_decoder (
 
   // Window compare on the raw header. A window of at most eight pages lies in the 32 KB block of its
   // base or the next one, so the address is matched against both blocks by equality and the page
-  // comes from three low bits. The next block's number is derived from the static base alone and
-  // stays off the path from the header.
+  // comes from three low bits.
   logic [WINDOWS-1:0] beat_hit;
   logic [3:0]         beat_page [WINDOWS];
+  logic [49:0]        next_block [WINDOWS];
+
+  // The next block's number is registered, because the base only changes on a ring write and the
+  // increment would otherwise sit in front of the compare.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      next_block[w] <= {1'b0, win_base[64*w+15 +: 49]} + 50'd1;
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
       logic [51:0] base_page;
-      logic [49:0] next_block;
       logic [3:0]  low_distance;
       logic        same_block;
       logic        following_block;
       base_page = win_base[64*w+12 +: 52];
-      next_block = {1'b0, base_page[51:3]} + 50'd1;
       low_distance = {1'b0, beat_address[14:12]} - {1'b0, base_page[2:0]};
       same_block = beat_address[63:15] == base_page[51:3];
-      following_block = (beat_address[63:15] == next_block[48:0]) & ~next_block[49];
+      following_block = (beat_address[63:15] == next_block[w][48:0]) & ~next_block[w][49];
       beat_hit[w] = ((same_block & ~low_distance[3]) | (following_block & low_distance[3])) & ({1'b0, low_distance[2:0]} < win_pages[4*w +: 4]);
       beat_page[w] = {1'b0, low_distance[2:0]};
     end
