@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1c
+     - fa56fd6
+     - synthesis
+     - met by estimate
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 3,521,335
+     - ``001_first_synthesis.rst``
