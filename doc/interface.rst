@@ -175,6 +175,12 @@ sequence number starts at 0 after a core reset. A TLP is
 - a framing error if it holds an error symbol or a K symbol other than END or EDB, or has no END.
 
 Malformed and poisoned TLPs advance the expected sequence number, because their LCRC and number were good.
+A start symbol inside an open packet ends that packet with a framing error and is dropped itself, and the
+rest of a word after a framing error is skipped, so a TLP whose STP falls there, or whose sequence bytes are K
+symbols, gets no report and is counted only. A TLP longer than 1,030 DWs, or ending before three DWs, is a
+framing error. The payload limit applies to every TLP with data, and the 4 KB check to MRdLk too. The last
+beat of a framing-error TLP may carry no DW (``tlp_keep`` 0); the framer never emits an empty last beat for a
+TLP whose DWs all arrived. Two framing or DLLP errors in one 16-symbol word count once.
 Only accepted TLPs act, as the following table gives.
 
 .. list-table::

@@ -79,6 +79,12 @@ cycle to the framer. On x4 every packet starts on lane 0, so a packet starts in 
 16-symbol word. The framer realigns each TLP so its header starts in DW0, checks LCRC and the DLLP CRC, keeps
 the next expected sequence number, and reports every TLP on ``dll_seq_*`` in the cycle its last beat leaves.
 
+The framer's output carries one beat a cycle, while back-to-back TLPs of 4n + 1 DWs arrive slightly faster
+than that (a 5-DW TLP takes 7 DW times on the link and two beats out). A three-entry beat queue absorbs the
+difference. A sustained storm of such TLPs cannot occur, because the posted credits allow two writes per
+flow-control loop and reads and completions fit in one beat per 1.25 cycles; should the queue still fill, the
+TLP that overflows it is reported as a framing error, so the link partner replays it.
+
 The decoder matches the address against the eight windows in one cycle and translates it in the next. Writes
 stream into the write queue as buffer lines, realigned and byte-swapped into the buffer's little-endian order.
 Reads become 64-bit descriptors in the pending store, a 256-entry queue in two 256x32 macros with a bypass
