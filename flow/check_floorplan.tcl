@@ -1,0 +1,373 @@
+# Placed design against the floorplan and scan targets; exits 1 on any miss
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set misses 0
+
+proc result {ok text} {
+  upvar misses misses
+  if {$ok} {
+    puts "ok    $text"
+  } else {
+    puts "MISS  $text"
+    incr misses
+  }
+}
+
+proc microns {value} {
+  upvar um um
+  return [expr {$value / $um}]
+}
+
+# Outline
+# The core is a 1.5:1 rectangle, long edges north and south, within 1%.
+set width [microns [expr {[$core xMax] - [$core xMin]}]]
+set height [microns [expr {[$core yMax] - [$core yMin]}]]
+set aspect [expr {$width / $height}]
+result [expr {abs($aspect - 1.5) <= 0.015}] [format "core %.1f x %.1f um, aspect %.3f (1.5)" $width $height $aspect]
+
+# Utilization
+# Cells and macros over the core: 62%, within -8 and +4 points. The placed design lies below the
+# target by the clock tree and the timing repairs still to come, and the upper bound keeps room
+# for them.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+result [expr {$utilization >= 54.0 && $utilization <= 66.0}] [format "utilization %.1f%% (62%%, -8 to +4)" $utilization]
+
+# Macros: count, kind, orientation and facing pairs
+# Each pair faces its channel: the upper macro in R0 (pins down), the lower one mirrored (MX, pins up).
+set groups {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp {^u_bank(\d)[./]} $name -> bank]} {
+    dict lappend groups "bank $bank" $inst
+  } elseif {[regexp {^u_(header|pending)_store[./]} $name -> store]} {
+    dict lappend groups $store $inst
+  } else {
+    dict lappend groups other $inst
+  }
+}
+result [expr {[llength $macros] == 13 && ![dict exists $groups other]}] "13 macros in 4 banks, header and pending stores ([llength $macros] found)"
+
+proc by_height {insts} {
+  set keyed [lmap inst $insts { list [lindex [$inst getLocation] 1] $inst }]
+  return [lmap entry [lsort -integer -decreasing -index 0 $keyed] { lindex $entry 1 }]
+}
+
+dict for {group insts} $groups {
+  set insts [by_height $insts]
+  set orients [lmap inst $insts { $inst getOrient }]
+  switch -glob $group {
+    bank* { set expected {R0 MX}; set channel 100.0 }
+    header { set expected {R0 MX R0}; set channel 70.0 }
+    pending { set expected {R0 MX}; set channel 70.0 }
+    default { set expected {}; set channel 0.0 }
+  }
+  result [expr {$orients eq $expected}] "$group orientations $orients ($expected)"
+  set upper [[lindex $insts 0] getBBox]
+  set lower [[lindex $insts 1] getBBox]
+  set gap [microns [expr {[$upper yMin] - [$lower yMax]}]]
+  result [expr {$gap >= $channel - 0.5 && $gap <= $channel + 8.0}] [format "$group channel %.1f um (%.0f)" $gap $channel]
+}
+
+# Macros inside the core, in the north and south bands of 483 um
+set astray 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  set north [expr {[microns [expr {[$core yMax] - [$box yMin]}]] <= 483.5}]
+  set south [expr {[microns [expr {[$box yMax] - [$core yMin]}]] <= 483.5}]
+  if {!$inside || !($north || $south)} {
+    puts "      [$inst getName] lies outside the core or the macro bands"
+    incr astray
+  }
+}
+result [expr {$astray == 0}] "macros inside the core and the bands of 483 um ($astray astray)"
+
+# Keep-outs
+# No cell within 10 um of a macro, and every macro has a placement blockage of that size.
+set halo [expr {round(10.0 * $um)}]
+set boxes [lmap cell $cells { set box [$cell getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$cell getName] }]
+set intruders 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo + 1}]
+  set y0 [expr {[$box yMin] - $halo + 1}]
+  set x1 [expr {[$box xMax] + $halo - 1}]
+  set y1 [expr {[$box yMax] + $halo - 1}]
+  foreach other $boxes {
+    lassign $other left bottom right top name
+    if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "      $name lies within the keep-out of [$inst getName]"
+      }
+    }
+  }
+}
+result [expr {$intruders == 0}] "keep-outs of 10 um clear ($intruders cells inside)"
+set blockages [llength [$block getBlockages]]
+result [expr {$blockages >= 13}] "$blockages placement blockages for 13 macros"
+
+# Lane fences at the west edge, lane 0 north, each lane's cells inside its own
+set tops {}
+foreach lane {0 1 2 3} {
+  set region [$block findRegion lane$lane]
+  if {$region eq "NULL"} {
+    result 0 "fence of lane $lane"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lappend tops [$box yMax]
+  set outside 0
+  foreach other $boxes {
+    lassign $other left bottom right top name
+    if {[regexp "^u_lane$lane\[./\]" $name]} {
+      if {$left < [$box xMin] || $right > [$box xMax] || $bottom < [$box yMin] || $top > [$box yMax]} {
+        incr outside
+      }
+    }
+  }
+  result [expr {[$box xMin] == [$core xMin] && $outside == 0}] "lane $lane fence at the west edge, $outside of its cells outside"
+}
+result [expr {$tops eq [lsort -integer -decreasing $tops]}] "lane fences ordered lane 0 north"
+
+# Pin sides
+# West: PIPE, rx_clk and rx_rst_n of each lane in front of its fence. North: AXI. East: completions and
+# link-layer reports. South: ring and test, core_clk and core_rst_n within 50 um of the south-west corner.
+proc side {bterm} {
+  upvar die die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return inside
+}
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![llength [$bterm getBPins]]} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  switch -regexp -matchvar match -- $name {
+    {^(pipe_rx(\d)_|rx_clk(\d)$|rx_rst_n(\d)$)} { set expected west }
+    {^axi_} { set expected north }
+    {^(cpl_|dll_)} { set expected east }
+    {^(ring_|scan_|core_clk$|core_rst_n$)} { set expected south }
+    default { set expected unknown }
+  }
+  set found [side $bterm]
+  if {$found ne $expected} {
+    lappend wrong "$name on $found ($expected)"
+  }
+  if {$expected eq "west"} {
+    set lane [lindex [lsearch -all -inline -regexp [lrange $match 2 end] {^\d$}] 0]
+    set region [$block findRegion lane$lane]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set fence [lindex [$region getBoundaries] 0]
+    if {[$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+      lappend wrong "$name outside the span of lane $lane"
+    }
+  }
+  if {$name in {core_clk core_rst_n}} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[microns [expr {[$box xMax] - [$die xMin]}]] > 50.0} {
+      lappend wrong "$name not at the south-west corner"
+    }
+  }
+}
+foreach line [lrange $wrong 0 9] {
+  puts "      $line"
+}
+result [expr {![llength $wrong]}] "pin sides ([llength $wrong] wrong)"
+
+# Routing layers
+# Signals on Metal2 to Metal5, pins on Metal2 and Metal3, supply pins on TopMetal1, nothing on TopMetal2.
+set settings [open $::env(FLOW_DIR)/config.mk]
+set text [read $settings]
+close $settings
+regexp -line {MIN_ROUTING_LAYER = (\S+)} $text -> lowest
+regexp -line {MAX_ROUTING_LAYER = (\S+)} $text -> highest
+result [expr {$lowest in {Metal1 Metal2} && $highest eq "Metal5"}] "routing layers $lowest to $highest in the settings"
+set layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set layers [$bterm getSigType] [[$box getTechLayer] getName] 1
+    }
+  }
+}
+set signal_layers [dict keys [dict get $layers SIGNAL]]
+set supply_layers [lsort -unique [concat [dict keys [dict get $layers POWER]] [dict keys [dict get $layers GROUND]]]]
+result [expr {[lsearch -not -inline -all -regexp $signal_layers {^Metal[1-5]$}] eq ""}] "signal pins on $signal_layers"
+result [expr {$supply_layers eq "TopMetal1"}] "supply pins on $supply_layers"
+set high_wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 6} {
+        incr high_wires
+      }
+    }
+  }
+}
+set grid_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict set grid_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+result [expr {$high_wires == 0}] "no signal wire above Metal5 ($high_wires)"
+result [expr {![dict exists $grid_layers TopMetal2] && [dict exists $grid_layers Metal5] && [dict exists $grid_layers TopMetal1]}] \
+  "grid on [lsort [dict keys $grid_layers]], without TopMetal2"
+
+# Scan chains
+# Each of the 13 chains runs from scan_in through port buffers to a first flop, from Q to SCD through
+# flops of one clock, and from its last flop to scan_out. No chain ends on a synchronizer's first stage.
+# Buffers and delay cells pass a chain through unchanged.
+proc transparent {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Scan inputs reached from a net through buffers
+proc scan_inputs {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[transparent $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The cell that drives a net, behind any buffers
+proc driving_cell {net} {
+  while 1 {
+    set cell ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "" || ![transparent $cell]} {
+      return $cell
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set cell ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq ""} {
+      return ""
+    }
+    set input [expr {[$cell findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
+  }
+  return ""
+}
+
+set expected_clock {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk
+  8 rx_clk0 9 rx_clk1 10 rx_clk2 11 rx_clk3 12 ring_clk}
+set scan_flops 0
+foreach cell $cells {
+  if {[[$cell getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained 0
+for {set chain 0} {$chain < 13} {incr chain} {
+  set next [scan_inputs [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  set clocks {}
+  set last ""
+  set forks 0
+  while {[llength $next] == 1 && $length < 100000} {
+    set last [lindex $next 0]
+    incr length
+    dict set clocks [clock_port $last] 1
+    set next [scan_inputs [[$last findITerm Q] getNet]]
+  }
+  if {[llength $next] > 1} {
+    set forks [llength $next]
+  }
+
+  # The last flop must feed the gate that drives scan_out.
+  set gate [driving_cell [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  set reaches 0
+  if {$gate ne "" && $last ne ""} {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driving_cell [$iterm getNet]] eq $last} {
+        set reaches 1
+      }
+    }
+  }
+  incr chained $length
+  set clock_ok [expr {[dict keys $clocks] eq [dict get $expected_clock $chain]}]
+  set end_ok [expr {$last ne "" && ![regexp {(_sync|_reset)[./]stage1\M} [$last getName]]}]
+  set text "chain $chain: $length flops on [dict keys $clocks] ([dict get $expected_clock $chain])"
+  if {!$end_ok} {
+    append text ", ends on a synchronizer's first stage"
+  }
+  if {!$reaches} {
+    append text ", last flop does not reach scan_out"
+  }
+  if {$forks} {
+    append text ", forks into $forks scan inputs"
+  }
+  result [expr {$length > 0 && $clock_ok && $end_ok && $reaches && !$forks}] $text
+}
+result [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in the 13 chains"
+
+puts "[expr {$misses ? "$misses misses" : "no misses"}]"
+exit [expr {$misses ? 1 : 0}]
