@@ -24,7 +24,6 @@ module header_store (
   logic [8:0]  stored;
   logic [8:0]  pushed;
   logic [8:0]  popped;
-  logic [8:0]  held;
   logic        read_pending;
   logic        capture_valid;
   logic [95:0] capture_desc;
@@ -146,8 +145,18 @@ module header_store (
     end
   end
 
-  assign held = pushed - popped;
-  assign room = held < 9'd256;
+  // Room is registered from the next counts, so that the tracker's grant starts from a flop
+  logic [8:0] held_next;
+
+  assign held_next = (pushed + {8'd0, push}) - (popped + {8'd0, pop});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= held_next < 9'd256;
+    end
+  end
 
   // Interface checks
   assert property (@(posedge clk) disable iff (!rst_n) push |-> room)

@@ -1,7 +1,7 @@
 // Register file behind the ring, with the window table, event counters and receive mailbox.
-// A ring request arrives as a toggle with held address and data. It is served in one cycle, and the
-// answer is held with the acknowledge toggle. While the core is in reset no register is touched, and a
-// request that is still open is closed with a busy status.
+// A ring request arrives as a toggle with held address and data. It is copied into core registers and
+// served in the next cycle, and the answer is held with the acknowledge toggle. While the core is in reset
+// no register is touched, and a request that is still open is closed with a busy status.
 module reg_file (
   input  logic           clk,
   input  logic           rst_n,
@@ -54,7 +54,32 @@ module reg_file (
   logic access;
 
   assign request_open = (request_seen != ring_ack_toggle);
-  assign access = request_open && rst_n && !ring_reset_seen;
+
+  // Held request
+  // The request is copied into core registers once its toggle has passed the synchronizer, and served in
+  // the next cycle, so that the crossing ends at a register and not inside the read multiplexer.
+  logic        captured;
+  logic        request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+
+  assign access = captured && rst_n && !ring_reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ring_reset_seen || access) begin
+      captured <= 1'b0;
+    end else if (request_open) begin
+      captured <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_open && !captured) begin
+      request_write <= ring_req_write;
+      request_addr <= ring_req_addr;
+      request_wdata <= ring_req_wdata;
+    end
+  end
 
   // Address decode
   logic        aligned;
@@ -72,20 +97,20 @@ module reg_file (
   logic [2:0]  mailbox_word;
 
   always_comb begin
-    aligned = (ring_req_addr[1:0] == 2'd0);
-    counter_index = 5'(ring_req_addr[7:2] - 6'd4);
-    window_index = ring_req_addr[6:4];
-    window_field = ring_req_addr[3:2];
-    mailbox_word = ring_req_addr[4:2];
+    aligned = (request_addr[1:0] == 2'd0);
+    counter_index = 5'(request_addr[7:2] - 6'd4);
+    window_index = request_addr[6:4];
+    window_field = request_addr[3:2];
+    mailbox_word = request_addr[4:2];
 
-    is_id = (ring_req_addr == 16'h0000);
-    is_control = (ring_req_addr == 16'h0004);
-    is_status = (ring_req_addr == 16'h0008);
-    is_counter = aligned && (ring_req_addr[15:8] == 8'h00) && (ring_req_addr[7:2] >= 6'd4) && (ring_req_addr[7:2] < 6'd33);
-    is_window = aligned && (ring_req_addr[15:7] == 9'h002) && (window_field != 2'd3);
-    is_mailbox_status = (ring_req_addr == 16'h0200);
-    is_mailbox_pop = (ring_req_addr == 16'h0204);
-    is_mailbox_data = aligned && (ring_req_addr[15:5] == 11'h011) && (ring_req_addr[4:2] < 3'd6);
+    is_id = (request_addr == 16'h0000);
+    is_control = (request_addr == 16'h0004);
+    is_status = (request_addr == 16'h0008);
+    is_counter = aligned && (request_addr[15:8] == 8'h00) && (request_addr[7:2] >= 6'd4) && (request_addr[7:2] < 6'd33);
+    is_window = aligned && (request_addr[15:7] == 9'h002) && (window_field != 2'd3);
+    is_mailbox_status = (request_addr == 16'h0200);
+    is_mailbox_pop = (request_addr == 16'h0204);
+    is_mailbox_data = aligned && (request_addr[15:5] == 11'h011) && (request_addr[4:2] < 3'd6);
   end
 
   // Control and windows
@@ -106,20 +131,20 @@ module reg_file (
       end
       window_read <= 8'd0;
       window_write <= 8'd0;
-    end else if (access && ring_req_write) begin
+    end else if (access && request_write) begin
       if (is_control) begin
-        max_payload_256 <= ring_req_wdata[0];
-        completer_id <= ring_req_wdata[31:16];
+        max_payload_256 <= request_wdata[0];
+        completer_id <= request_wdata[31:16];
       end
       if (is_window) begin
         case (window_field)
-          2'd0: window_base[window_index][19:0] <= ring_req_wdata[31:12];
-          2'd1: window_base[window_index][51:20] <= ring_req_wdata;
+          2'd0: window_base[window_index][19:0] <= request_wdata[31:12];
+          2'd1: window_base[window_index][51:20] <= request_wdata;
           default: begin
-            window_pages[window_index] <= ring_req_wdata[3:0];
-            window_offset[window_index] <= ring_req_wdata[6:4];
-            window_read[window_index] <= ring_req_wdata[8];
-            window_write[window_index] <= ring_req_wdata[9];
+            window_pages[window_index] <= request_wdata[3:0];
+            window_offset[window_index] <= request_wdata[6:4];
+            window_read[window_index] <= request_wdata[8];
+            window_write[window_index] <= request_wdata[9];
           end
         endcase
       end
@@ -148,7 +173,7 @@ module reg_file (
 
   assign mailbox_take = mbx_push && (mailbox_count != 4'd8);
   assign mailbox_full = mbx_push && (mailbox_count == 4'd8);
-  assign mailbox_pop = access && ring_req_write && is_mailbox_pop && (mailbox_count != 4'd0);
+  assign mailbox_pop = access && request_write && is_mailbox_pop && (mailbox_count != 4'd0);
 
   always_ff @(posedge clk) begin
     if (mailbox_take) begin
@@ -188,7 +213,7 @@ module reg_file (
       end
     end else begin
       for (int k = 0; k < COUNTERS; k++) begin
-        if (access && ring_req_write && is_counter && counter_index == 5'(k)) begin
+        if (access && request_write && is_counter && counter_index == 5'(k)) begin
           counter[k] <= 16'd0;
         end else if (event_pulse[k] && counter[k] != 16'hffff) begin
           counter[k] <= counter[k] + 16'd1;
