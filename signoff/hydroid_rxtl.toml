@@ -2,9 +2,9 @@ include = "signoff/hydroid_rxtl.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/hydroid_rxtl/synth/hydroid_rxtl.v"
+def = "build/hydroid_rxtl/layout/results/ihp-sg13g2/hydroid_rxtl/base/6_final.def"
+gds = "build/hydroid_rxtl/layout/results/ihp-sg13g2/hydroid_rxtl/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -14,8 +14,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
+sdc = ["flow/shift.sdc"]
+
+# Scan flops are swapped and stitched in the layout; the RTL carries the ports, with scan_out following
+# scan_in only in scan mode.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,49 @@
+# hydroid_rxtl: build, test and sign-off
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/hydroid_rxtl.toml
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+
+.PHONY: ci bench mutants early place-timing model signoff clean-model
+
+# The test command of CI: function checks, then the flow at full size as far as it goes
+ci: bench place-def place-timing congestion check-floorplan early
+
+# Bench and design checks of the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+# Placed timing after the flow's own setup repair, on a scratch copy
+place-timing: $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) $(LAYOUT_KEEP) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+	  > $(LAYOUT_DIR)/place_timing.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place_timing.log; exit 1; }
+	grep "^placed setup" $(LAYOUT_DIR)/place_timing.log
+
+# Constraints and taps on the placed design
+early: $(LAYOUT_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Murphi models of the ordering rules, outside CI
+MODEL_DIR := build/model
+MODELS := messages tracker_pipeline
+
+# The pipeline model is cycle-accurate and large: four threads, stuck-state deadlock checks, unpacked states.
+$(MODEL_DIR)/tracker_pipeline.log: RUMUR_FLAGS = --threads 4 --deadlock-detection stuck --pack-state off -s 1000000000
+
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
+
+$(MODEL_DIR)/%.log: model/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/$*.c $<
+	gcc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout 300 $(MODEL_DIR)/$* > $@.new 2>&1; status=$$?; tail -8 $@.new; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $@.new; then exit 1; fi
+	mv $@.new $@
+
+clean-model:
+	rm -rf $(MODEL_DIR)
