@@ -27,3 +27,13 @@ otherwise.
      - not run
      - 3,521,335
      - ``001_first_synthesis.rst``
+   * - 2
+     - a3a1708
+     - placement
+     - -0.211 (after setup repair)
+     - -8.88
+     - not measured
+     - 290
+     - not run
+     - 4,007,937
+     - ``002_first_placement.rst``
