@@ -37,7 +37,7 @@ set_memory_limit 16384
 set_clock_gating -off
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
-synthesize -effort medium
+synthesize -effort medium -stages $reports/stages
 
 write_verilog $netlist
 report_results > $reports/synth_results.txt
