@@ -5,11 +5,12 @@ SIGNOFF_CONFIG := signoff/hydroid_rxtl.toml
 SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
+include tools/equiv.mk
 
-.PHONY: ci bench mutants early place-timing model signoff clean-model
+.PHONY: ci bench mutants early place-timing equiv-place model signoff clean-model
 
 # The test command of CI: function checks, then the flow at full size as far as it goes
-ci: bench place-def place-timing congestion check-floorplan early
+ci: bench place-def place-timing congestion check-floorplan early equiv-place
 
 # Bench and design checks of the sign-off command
 bench:
@@ -23,6 +24,15 @@ place-timing: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_FLOW) $(LAYOUT_KEEP) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 	  > $(LAYOUT_DIR)/place_timing.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place_timing.log; exit 1; }
 	grep "^placed setup" $(LAYOUT_DIR)/place_timing.log
+
+# Equivalence of the last netlist of the flow to the RTL
+PLACED_NETLIST := $(LAYOUT_RESULTS)/3_place.odb.v
+
+$(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) $(LAYOUT_KEEP) 3_place.odb.v > $(LAYOUT_DIR)/place_netlist.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place_netlist.log; exit 1; }
+
+equiv-place: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout NETLIST=$(PLACED_NETLIST)
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_RESULTS)/3_place.def
