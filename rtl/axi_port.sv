@@ -529,6 +529,6 @@ module axi_port (
   end
 
   // Bank data must arrive with the beat that asked for it
-  assert property (@(posedge clk) disable iff (!rst_n) return_valid[2] && return_bank[2] |-> bank_rdata_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) return_valid[2] && return_bank[2] |-> bank_rdata_valid);
 
 endmodule

@@ -349,19 +349,19 @@ module cpl_builder (
   assign cpl_keep = out_keep;
 
   // Interface checks
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_desc[95:72] == 24'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> head_desc[95:72] == 24'd0)
     else $error("completion descriptor reserved bits set");
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_desc[70:60] <= 11'd64)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> head_desc[70:60] <= 11'd64)
     else $error("completion longer than 64 DW");
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid && head_length == 7'd0 |-> head_desc[71])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid && head_length == 7'd0 |-> head_desc[71])
     else $error("completion without data is not the last of its request");
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_desc[44:32] != 13'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> head_desc[44:32] != 13'd0)
     else $error("completion byte count is zero");
-  assert property (@(posedge clk) disable iff (!rst_n) current_valid && current_last |-> current_reads == 5'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) current_valid && current_last |-> current_reads == 5'd0)
     else $error("builder last step with a line still to read");
-  assert property (@(posedge clk) disable iff (!rst_n) bank_rdata_valid == $past(bank_req, 3))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_rdata_valid == $past(bank_req, 3))
     else $error("bank data not three cycles after its read");
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid[2] |-> queue_count < 3'(QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_valid[2] |-> queue_count < 3'(QUEUE_DEPTH))
     else $error("builder output queue overrun");
 
 endmodule

@@ -159,13 +159,13 @@ module header_store (
   end
 
   // Interface checks
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> room)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> room)
     else $error("header store pushed while full");
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid)
     else $error("header store popped while empty");
-  assert property (@(posedge clk) disable iff (!rst_n) !(prefetch_take && prefetch_slot == 2'(PREFETCH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(prefetch_take && prefetch_slot == 2'(PREFETCH)))
     else $error("header store prefetch overrun");
-  assert property (@(posedge clk) disable iff (!rst_n) macro_write |-> stored != 9'd256)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) macro_write |-> stored != 9'd256)
     else $error("header store macros overrun");
 
 endmodule

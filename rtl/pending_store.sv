@@ -153,6 +153,6 @@ module pending_store (
   );
 
   // queue never overruns its slots
-  assert property (@(posedge clk) disable iff (!rst_n) !(incoming && incoming_slot >= 3'(OUTPUT_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(incoming && incoming_slot >= 3'(OUTPUT_DEPTH)));
 
 endmodule

@@ -275,8 +275,8 @@ module read_tracker #(
   end
 
   // one grant, only into a store with room, and descriptors in the pending store format
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (!rst_n) any_request |-> hdr_room);
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> !head_desc[63]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) any_request |-> hdr_room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> !head_desc[63]);
 
 endmodule

@@ -797,7 +797,7 @@ module tlp_framer (
   end
 
   // A second TLP aborts in its own word only after a first TLP that ended there in one beat, so two pushes suffice
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(class_valid && class_second_abort && (beat_split || first_end == END_NONE)));
 
   always_ff @(posedge clk) begin
