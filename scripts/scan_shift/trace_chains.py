@@ -87,6 +87,28 @@ def main():
     for target, source in assigns:
         loads.setdefault(source, []).append(('assign', target, 'A', {'A': source, 'X': target}))
 
+    # Nets that carry scan_mode through buffers. In the RTL each scan output is the AND of a scan input
+    # and scan_mode, and the stitching hands that gate the chain's last flop, so such a gate passes too.
+    # Repair may put inverter pairs on the way, so the polarity is followed.
+    mode_nets = set()
+    reached = set()
+    stack = [('scan_mode', 0)]
+    while stack:
+        net, inverted = stack.pop()
+        if (net, inverted) in reached:
+            continue
+        reached.add((net, inverted))
+        if not inverted:
+            mode_nets.add(net)
+        for cell, name, pin, pins in loads.get(net, []):
+            if (cell == 'assign' or PASS_THROUGH.match(cell)) and pin == 'A':
+                flip = 1 if cell.startswith('sg13g2_inv') else 0
+                stack.extend((pins[out_pin], inverted ^ flip) for out_pin in ('X', 'Y') if out_pin in pins)
+
+    def mode_gate(cell, pin, pins):
+        other = {'A': 'B', 'B': 'A'}.get(pin)
+        return cell.startswith('sg13g2_and2_') and other is not None and pins.get(other) in mode_nets
+
     # Each chain, one hop at a time
     # A hop searches through buffers, delay cells, inverters and assigns for the scan inputs and scan
     # output that the net reaches, and exactly one must be found.
@@ -112,7 +134,7 @@ def main():
                 for cell, name, pin, pins in loads.get(net, []):
                     if pin == 'SCD':
                         ends.append(('flop', (cell, name, pins), inverted))
-                    elif cell == 'assign' or (PASS_THROUGH.match(cell) and pin == 'A'):
+                    elif cell == 'assign' or (PASS_THROUGH.match(cell) and pin == 'A') or mode_gate(cell, pin, pins):
                         for out_pin in ('X', 'Y'):
                             if out_pin in pins:
                                 flip = 1 if cell.startswith('sg13g2_inv') else 0
