@@ -272,10 +272,15 @@ that is 3.98 mm2, a core of 6.42 mm2, or about 3,100 x 2,070 um. The outline is 
 area at RTL freeze.
 
 Macros are not rotated, since their power pins run upright on Metal4 and are crossed by the Metal5 straps.
-Each bank is a facing pair, in which the outer macro's pins and the inner macro's pins face a 100 um channel,
-so a pair is 483 um tall and needs 785 um with its halo. Because the macros block Metal1 to Metal4, vertical
-routing runs only in the corridors between them. Coordinates are core micrometres from the south-west
-corner.
+Each bank is a facing pair, in which the outer macro's pins and the inner macro's pins face a 160 um channel,
+so a pair is 543 um tall and needs 785 um with its halo. Because the macros block Metal1 to Metal4, vertical
+routing runs only in the corridors between them. The channel was first planned at 100 um. Every one of a
+bank's wires, about 290, leaves the channel at its east end, and there a 100 um channel has about as many
+horizontal tracks at the global router's adjustments. The first full-size placements overflowed at that
+end with channels of 100 and 130 um, and with 160 um they do not.
+
+The table gives the floorplan of the first synthesized netlist, whose core is 3,192 x 2,128 um.
+Coordinates are core micrometres from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -283,54 +288,69 @@ corner.
    * - Band
      - x range
      - Content
-   * - north, y 1587 to 2070
+   * - north, y 1585 to 2128
      - 0 to 785
      - bank 0 pair, its only exit east
    * -
      - 785 to 1035
-     - corridor A: exits and arbiters of banks 0 and 1
+     - corridor A: bank 0's port fence and its wires to the centre band
    * -
      - 1035 to 1820
      - bank 1 pair
    * -
-     - 1820 to 2395
-     - AXI pins and ``axi_port``
+     - 1820 to 2449
+     - bank 1's port fence, AXI pins and ``axi_port``
    * -
-     - 2395 to 3100
-     - header store, three macros
-   * - centre, y 483 to 1587
-     - 0 to 350
-     - lane regions, lane 0 north, each about 276 um tall, with its pins and ``rx_clkN``
+     - 2449 to 3152
+     - header store, three macros stacked from the north edge
    * -
-     - 350 to 950
-     - deskew, framer
+     - 3152 to 3192
+     - routing strip, no cells
+   * - centre, y 543 to 1585
+     - 0 to 522
+     - lane fences, lane 0 north, each 261 um tall, with its pins and ``rx_clkN``
    * -
-     - 950 to 1650
-     - decoder, write queue
-   * -
-     - 1650 to 2650
-     - read tracker
-   * -
-     - 2650 to 3100
-     - builder, east pins
-   * - south, y 0 to 483
+     - 522 to 3192
+     - deskew, framer, decoder, write queue, register file, tracker and builder, east pins
+   * - south, y 0 to 543
      - 0 to 300
-     - ``core_clk`` root, resets, ring and test pins, ``ring_node``
+     - ``core_clk`` and ``core_rst_n`` pins, ring and test pins
    * -
      - 300 to 1085
      - bank 2 pair
    * -
-     - 1085 to 1335
-     - corridor B
+     - 1085 to 1395
+     - corridor B: bank 2's port fence
    * -
-     - 1335 to 2120
+     - 1395 to 2180
      - bank 3 pair
    * -
-     - 2120 to 2395
-     - corridor C
+     - 2180 to 2449
+     - corridor C: bank 3's port fence
    * -
-     - 2395 to 3100
+     - 2449 to 3152
      - pending store pair, with tracker logic above it
+   * -
+     - 3152 to 3192
+     - routing strip, no cells
+
+Each lane fence holds its lane's registers and every gate whose inputs and outputs reach only that lane's
+registers, at half density, so it is about 520 um wide. The fences are exclusive, and when they held the
+registers alone the lanes' gates were placed east of them, so that all of the lanes' wires crossed the fence
+edges.
+
+A bank's channel is an exclusive fence for the registers at its macro pins: address, data, mask, enables
+and the read capture register. The bank's arbiter and the multiplexers in front of its data registers
+have a fence of their own, 40 um wide, in the corridor east of the pair and beside its inner macro. Level
+with the channel, the write data nets, which reach every bank, would run from one port fence to the next
+straight through the channels between them. The corridors carry a partial placement blockage that keeps
+cells to 30% of them. Corridor B is 310 um wide because bank 3's read data leaves its channel at both ends,
+and part of it joins bank 2's wires there. The header store's bottom macro stands 2 um under the middle
+one, since a wider gap is a slot open only to the west that the placer fills with logic. The header and
+pending stores stand 40 um off the east edge with that strip kept free of cells, because the east ends of
+their channels would otherwise open only into the die's margin. Buffers and tie cells that repair adds
+for a bank's macro pins join that bank's channel fence. The rest of the centre band has no fences, and
+global placement is timing-driven.
 
 Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
 

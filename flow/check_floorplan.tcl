@@ -78,7 +78,7 @@ dict for {group insts} $groups {
   set insts [by_height $insts]
   set orients [lmap inst $insts { $inst getOrient }]
   switch -glob $group {
-    bank* { set expected {R0 MX}; set channel 100.0 }
+    bank* { set expected {R0 MX}; set channel 160.0 }
     header { set expected {R0 MX R0}; set channel 70.0 }
     pending { set expected {R0 MX}; set channel 70.0 }
     default { set expected {}; set channel 0.0 }
@@ -90,19 +90,19 @@ dict for {group insts} $groups {
   result [expr {$gap >= $channel - 0.5 && $gap <= $channel + 8.0}] [format "$group channel %.1f um (%.0f)" $gap $channel]
 }
 
-# Macros inside the core, in the north and south bands of 483 um
+# Macros inside the core, in the north and south bands of 543 um
 set astray 0
 foreach inst $macros {
   set box [$inst getBBox]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
-  set north [expr {[microns [expr {[$core yMax] - [$box yMin]}]] <= 483.5}]
-  set south [expr {[microns [expr {[$box yMax] - [$core yMin]}]] <= 483.5}]
+  set north [expr {[microns [expr {[$core yMax] - [$box yMin]}]] <= 543.5}]
+  set south [expr {[microns [expr {[$box yMax] - [$core yMin]}]] <= 543.5}]
   if {!$inside || !($north || $south)} {
     puts "      [$inst getName] lies outside the core or the macro bands"
     incr astray
   }
 }
-result [expr {$astray == 0}] "macros inside the core and the bands of 483 um ($astray astray)"
+result [expr {$astray == 0}] "macros inside the core and the bands of 543 um ($astray astray)"
 
 # Keep-outs
 # No cell within 10 um of a macro, and every macro has a placement blockage of that size.
@@ -128,6 +128,85 @@ foreach inst $macros {
 result [expr {$intruders == 0}] "keep-outs of 10 um clear ($intruders cells inside)"
 set blockages [llength [$block getBlockages]]
 result [expr {$blockages >= 13}] "$blockages placement blockages for 13 macros"
+
+# Bank ports
+# Each bank's pin and read capture registers lie in its own channel, between its two macros, and
+# the bank's port fence (arbiter and write data multiplexers) stands east of the pair beside its
+# inner macro, with every member inside.
+proc inside {area left bottom right top} {
+  lassign $area x0 y0 x1 y1
+  return [expr {$left >= $x0 && $right <= $x1 && $bottom >= $y0 && $top <= $y1}]
+}
+foreach bank {0 1 2 3} {
+  if {![dict exists $groups "bank $bank"] || [llength [dict get $groups "bank $bank"]] != 2} {
+    result 0 "bank $bank pair for its channel"
+    continue
+  }
+  lassign [by_height [dict get $groups "bank $bank"]] upper lower
+  set top_box [$upper getBBox]
+  set bottom_box [$lower getBBox]
+  set channel [list [expr {max([$top_box xMin], [$bottom_box xMin])}] [$bottom_box yMax] \
+    [expr {min([$top_box xMax], [$bottom_box xMax])}] [$top_box yMin]]
+  set registers 0
+  set astray 0
+  foreach other $boxes {
+    lassign $other left bottom right top name
+    if {[regexp "^u_bank$bank\\.(pin_\[a-z\]+|rdata)(\\\\?\\\[|\\\$)" $name]} {
+      incr registers
+      if {![inside $channel $left $bottom $right $top]} {
+        incr astray
+      }
+    }
+  }
+  result [expr {$registers >= 282 && $astray == 0}] "bank $bank: $registers pin and capture cells, $astray outside its channel"
+
+  set region [$block findRegion port$bank]
+  if {$region eq "NULL"} {
+    result 0 "port fence of bank $bank"
+    continue
+  }
+  set fence [lindex [$region getBoundaries] 0]
+  set inner [expr {$bank < 2 ? $bottom_box : $top_box}]
+  set beside [expr {[$fence xMin] >= [$top_box xMax] && [$fence yMin] >= [$inner yMin] && [$fence yMax] <= [$inner yMax]}]
+  set members 0
+  set outside 0
+  set group [$block findGroup port$bank]
+  if {$group ne "NULL"} {
+    foreach inst [$group getInsts] {
+      incr members
+      set box [$inst getBBox]
+      if {![inside [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        incr outside
+      }
+    }
+  }
+  result [expr {$beside && $members > 0 && $outside == 0}] \
+    "bank $bank port fence east of its inner macro, $members cells, $outside outside"
+}
+
+# East strip
+# A 40 um strip along the east edge of both macro bands, beside the header and pending stores, holds
+# no cells, and those stores' macros stand west of it.
+set strip [expr {[$core xMax] - round(40.0 * $um)}]
+set band [expr {round(543.0 * $um)}]
+set in_strip 0
+foreach other $boxes {
+  lassign $other left bottom right top name
+  if {$right > $strip && ($bottom < [$core yMin] + $band || $top > [$core yMax] - $band)} {
+    incr in_strip
+  }
+}
+set stores_clear 1
+foreach store {header pending} {
+  if {[dict exists $groups $store]} {
+    foreach inst [dict get $groups $store] {
+      if {[[$inst getBBox] xMax] > $strip} {
+        set stores_clear 0
+      }
+    }
+  }
+}
+result [expr {$in_strip == 0 && $stores_clear}] "east strip of 40 um clear ($in_strip cells, stores west of it: $stores_clear)"
 
 # Lane fences at the west edge, lane 0 north, each lane's cells inside its own
 set tops {}

@@ -1,8 +1,37 @@
-# Buffers and ties that serve only one lane join that lane's fence
+# Buffers and ties that serve only one fence join it
 # Repair and the tree builder put new cells in no group, so the legalizer would push them out of
-# the fences and pile them up along the fence edges. A cell whose every neighbour lies in one lane
-# (ports aside) is added to that lane's group; trees of such cells join from the leaves inwards.
+# the fences and pile them up along the fence edges. A cell whose every neighbour lies in one fence
+# (ports aside) is added to that fence's group; trees of such cells join from the leaves inwards.
 set block [ord::get_db_block]
+
+# A macro counts as part of the fence that holds most of the cells wired to it, so that new ties
+# and mask buffers of a bank join its channel. Otherwise they were legalized outside the channel,
+# and their wires ran around the macros through the die's edge. Clock, reset and other nets of more
+# than 32 pins do not count, since they reach every fence.
+set macro_group {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 32} {
+      continue
+    }
+    foreach peer [$net getITerms] {
+      set group [[$peer getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  if {[dict size $votes]} {
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    dict set macro_group $inst [$block findGroup $best]
+    puts "Fence buffers: [$inst getName] counts with fence $best"
+  }
+}
 
 set pending {}
 foreach inst [$block getInsts] {
@@ -30,6 +59,9 @@ while {$changed} {
           continue
         }
         set group [$cell getGroup]
+        if {$group eq "NULL" && [dict exists $macro_group $cell]} {
+          set group [dict get $macro_group $cell]
+        }
         if {$group eq "NULL"} {
           set outside 1
         } else {
@@ -47,4 +79,4 @@ while {$changed} {
   }
   set pending $rest
 }
-puts "Fence buffers: $joined cells joined the lane fences"
+puts "Fence buffers: $joined cells joined the fences"

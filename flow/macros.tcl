@@ -9,12 +9,15 @@ set x1 [expr {[$core xMax] / $um}]
 set y1 [expr {[$core yMax] / $um}]
 
 # Bands and corridors in um from the core's edges
-# A 512x64 macro is 784.48 x 191.34 and a 256x32 macro 702.83 x 136.97. Facing pairs keep a 100 um
-# channel for the bank pin registers, and the queue macros a 70 um one.
-set band 483.0
-set channel 100.0
+# A 512x64 macro is 784.48 x 191.34 and a 256x32 macro 702.83 x 136.97. Facing pairs keep a 160 um
+# channel for the bank pin registers, and the queue macros a 70 um one. Each bank's 290 or so wires
+# leave its channel at its east end, where a 100 um channel has about as many horizontal tracks at
+# the global router's adjustments. Channels of 100 and 130 um overflowed there.
+set band 543.0
+set channel 160.0
 set queue_channel 70.0
 set corridor 250.0
+set corridor_b 310.0
 set south_west 300.0
 set ::halo 10.0
 
@@ -77,17 +80,24 @@ foreach bank {0 1} x [list 0.0 [expr {785.0 + $corridor}]] {
 # Banks 2 and 3, south band, the outer macro mirrored against the south edge
 set outer 0.0
 set inner [expr {191.34 + $channel}]
-foreach bank {2 3} x [list $south_west [expr {$south_west + 785.0 + $corridor}]] {
+# Corridor B is wider than A because bank 3's read data leaves its channel at both ends, and part of
+# it joins bank 2's wires there. Corridor C keeps 270 um.
+foreach bank {2 3} x [list $south_west [expr {$south_west + 785.0 + $corridor_b}]] {
   put [dict get $banks $bank lo] $x $outer MX
   put [dict get $banks $bank hi] $x $inner R0
 }
 
-# Header store, flush with the north-east corner
-# Top and middle face a 70 um channel, and the bottom one faces the tracker below the band.
-set x [expr {$width - 702.83}]
+# Header store in the north-east corner
+# Top and middle face a 70 um channel, and the bottom one faces the tracker below the band. The
+# bottom macro stands 2 um below the middle one, inside both halos: a wider gap is a slot open only
+# to the west, which the placer filled with the header store's logic. The header and pending stores
+# stand 40 um off the east edge, and that strip is kept free of cells. Flush with the edge, their
+# channels' east ends opened only into the die's margin, which the router then used as a corridor.
+set edge_corridor 40.0
+set x [expr {$width - 702.83 - $edge_corridor}]
 set top [expr {$height - 136.97}]
 set middle [expr {$top - $queue_channel - 136.97}]
-set bottom [expr {$height - $band}]
+set bottom [expr {$middle - 2.0 - 136.97}]
 put [lindex [dict get $queues header] 0] $x $top R0
 put [lindex [dict get $queues header] 1] $x $middle MX
 put [lindex [dict get $queues header] 2] $x $bottom R0
@@ -95,3 +105,69 @@ put [lindex [dict get $queues header] 2] $x $bottom R0
 # Pending store, south-east, a facing pair
 put [lindex [dict get $queues pending] 0] $x 0.0 MX
 put [lindex [dict get $queues pending] 1] $x [expr {136.97 + $queue_channel}] R0
+
+# Bank channel and port fences
+# Each bank's pin registers and read capture register are fenced into its own channel, between the
+# halos of its two macros. Left free, the placer strung bank 0's registers east through bank 1's
+# channel towards the AXI port, and pulled those of banks 2 and 3 up into the centre band.
+# The arbiter and the write data multiplexers sit at half density in the corridor east of the pair,
+# so that every bank has a mouth and a corridor of its own: bank 0 corridor A, bank 1 the AXI side,
+# bank 2 corridor B and bank 3 corridor C. Their fence stands beside the inner macro, not in front of
+# the channel. Level with the channels, the write data nets ran from one port fence to the next
+# straight through banks 1 and 3's channels, which overflowed at their east ends.
+foreach bank {0 1 2 3} {
+  set channel_fence [$block findRegion bank$bank]
+  set port_fence [$block findRegion port$bank]
+  if {$channel_fence eq "NULL" || $port_fence eq "NULL"} {
+    error "No fences for bank $bank"
+  }
+  set lower [[$block findInst [dict get $banks $bank hi]] getBBox]
+  set upper [[$block findInst [dict get $banks $bank lo]] getBBox]
+  if {[$lower yMin] > [$upper yMin]} {
+    lassign [list $upper $lower] lower upper
+  }
+  set margin [expr {round($::halo * $um)}]
+  set x_min [expr {max([$lower xMin], [$upper xMin])}]
+  set x_max [expr {min([$lower xMax], [$upper xMax])}]
+  set y_min [expr {[$lower yMax] + $margin}]
+  set y_max [expr {[$upper yMin] - $margin}]
+  odb::dbBox_create $channel_fence $x_min $y_min $x_max $y_max
+
+  set area 0.0
+  foreach inst [[$block findGroup port$bank] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set port_min [expr {max([$lower xMax], [$upper xMax]) + $margin}]
+  set inner [expr {$bank < 2 ? $lower : $upper}]
+  set port_height [expr {[$inner yMax] - [$inner yMin]}]
+  set port_width [expr {max(40.0 * $um, $area / 0.5 / $port_height)}]
+  set port_width [expr {int(ceil($port_width / (0.48 * $um))) * round(0.48 * $um)}]
+  odb::dbBox_create $port_fence $port_min [$inner yMin] [expr {$port_min + $port_width}] [$inner yMax]
+  puts [format "Bank %d channel fence %.0f x %.0f um, port fence %.0f x %.0f um at %.0f%%" $bank \
+    [expr {($x_max - $x_min) / $um}] [expr {($y_max - $y_min) / $um}] [expr {$port_width / $um}] \
+    [expr {$port_height / $um}] [expr {100.0 * $area / $port_width / $port_height}]]
+}
+
+# Corridors
+# Corridors A, B and C carry the banks' wires between the channels and the centre band, so cells may
+# fill no more than 30% of them beside the port fences. Filled to the placer's density, corridor B
+# was the tightest spot of the global route.
+set pending_left [[[$block findInst [lindex [dict get $queues pending] 0]] getBBox] xMin]
+foreach {bank right} [list 0 [[[$block findInst [dict get $banks 1 lo]] getBBox] xMin] \
+    2 [[[$block findInst [dict get $banks 3 lo]] getBBox] xMin] 3 $pending_left] {
+  set port [lindex [[$block findRegion port$bank] getBoundaries] 0]
+  set lower [[$block findInst [dict get $banks $bank hi]] getBBox]
+  set upper [[$block findInst [dict get $banks $bank lo]] getBBox]
+  set y_min [expr {min([$lower yMin], [$upper yMin]) / $um - $::halo}]
+  set y_max [expr {max([$lower yMax], [$upper yMax]) / $um + $::halo}]
+  set y_min [expr {max($y_min, [$core yMin] / $um)}]
+  set y_max [expr {min($y_max, [$core yMax] / $um)}]
+  create_blockage -region [list [expr {[$port xMax] / $um}] $y_min [expr {$right / $um - $::halo}] $y_max] -max_density 30
+}
+
+
+# East edge corridor beside the header and pending stores
+create_blockage -region [list [expr {$::x0 + $width - $edge_corridor}] [expr {$::y0 + $height - $band}] \
+  [expr {$::x0 + $width}] [expr {$::y0 + $height}]]
+create_blockage -region [list [expr {$::x0 + $width - $edge_corridor}] $::y0 [expr {$::x0 + $width}] [expr {$::y0 + $band}]]

@@ -48,7 +48,7 @@ proc spread {names edge from to} {
 
 set width [expr {([$core xMax] - [$core xMin]) / $um}]
 set height [expr {([$core yMax] - [$core yMin]) / $um}]
-set band 483.0
+set band 543.0
 
 # West: PIPE receive, one stretch per lane in front of its fence, lane 0 north, rx_clk in the middle
 set lane_height [expr {($height - 2 * $band) / 4}]
@@ -62,7 +62,7 @@ foreach lane {0 1 2 3} {
 }
 
 # North: AXI between bank 1 and the header store
-spread [ports axi_aw* axi_w* axi_b* axi_ar* axi_r*] north 1830.0 [expr {$width - 715.0}]
+spread [ports axi_aw* axi_w* axi_b* axi_ar* axi_r*] north 1830.0 [expr {$width - 755.0}]
 
 # East: completions and link-layer reports in front of the builder
 spread [ports cpl_* dll_*] east [expr {$band + 10.0}] [expr {$height - $band - 10.0}]
