@@ -103,7 +103,8 @@ First review
    * - R14
      - A facing pair is 482.68 um tall in a 482 um band, so the outer macros left the core.
      - low
-     - Bands of 483 um and spaces of 785 um with halos.
+     - Bands of 483 um and spaces of 785 um with halos; the later floorplan change made the bands 543 um
+       (review of the floorplan change below).
      - floorplan check (macros inside the core, legal)
    * - R15
      - The clock budget gave the trunk 1.5 ns and the local tree 1.2 ns, which five levels at fanout 8 cannot
@@ -165,3 +166,71 @@ Second review
        16. Once passed, the fence stays passed in the tracker entry.
      - tracker pipeline model (counterexample without the fix); bench ``ordering``: many writes while a read
        waits
+
+Review of the floorplan change
+------------------------------
+
+The floorplan changed after the first placements (bands of 543 um, a port fence east of each bank pair,
+fences that take their gates, corridors under a partial blockage, an east strip). A reviewer who had no part
+in the change worked through it from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Exclusive lane and channel fences admit only their members, so the lane clock trees (about 90 buffers
+       a lane), the PIPE hold delay cells and the channels' clock leaves must sit outside and reach back in.
+     - medium
+     - Open. Repair buffers of the bank pins already join their fence; clock-tree and hold cells do not yet.
+     - clock report of the routed design (milestone 2): ``rx_clkN`` insertion and skew
+   * - F2
+     - The port fences of banks 0, 2 and 3 lie inside the corridors' 30% partial blockage, while their
+       multiplexers need 30 to 46% of the fence.
+     - medium
+     - Open. Placement was legal with every port cell inside its fence; the fences are to be taken out of
+       the blockage if repair after the tree cannot fit.
+     - placement runs: floorplan check (port cells inside their fence)
+   * - F3
+     - The centre band must hold its logic at about 69 to 72% density, not the 62% of the core, and the plan
+       does not derive it.
+     - low
+     - Open. Placement reached 59% overall with an overflow of 52; the band's density is to be derived in the
+       plan at RTL freeze.
+     - placement run 3: global-route overflow
+   * - F4
+     - Four lane fences of 261 um exceed the 1,042.6 um centre band by 1.4 um.
+     - low
+     - Open. The fences are to be computed as a quarter of the centre band when the outline is set again.
+     - floorplan check
+   * - F5
+     - Gates that read ``core_srst_n`` or a PIPE pin fall outside a lane by the membership rule.
+     - low
+     - Reset and nets of more than 32 pins are not followed by the rule; gates fed from PIPE pins remain
+       outside their fence.
+     - global-route overflow at the lane fences' edges
+   * - F6
+     - The plan's "785 um with its halo" describes a halo of at most 0.26 um, and the header store's macros
+       stand 2 um apart.
+     - low
+     - Wording to be corrected; the macros have no halo beyond the band, and the header store's 2 um gap is
+       kept free of cells.
+     - floorplan check (macros legal, gap empty)
+   * - F7
+     - The plan says every bank's wires leave at the channel's east end, and also that bank 3's read data
+       leaves at both ends.
+     - low
+     - Wording to be corrected; the capacity figure holds either way.
+     - none needed
+   * - F8
+     - The AXI output flops are the farthest clock sinks, which leaves about 0.9 ns for clock to output and
+       the route to the north pins within the 4.0 ns budget.
+     - low
+     - Open. To be judged on the routed design; the fix is to keep the AXI output registers at the pins and
+       budget the tree there.
+     - sign-off timing (milestone 2), north port paths

@@ -37,3 +37,13 @@ otherwise.
      - not run
      - 4,007,937
      - ``002_first_placement.rst``
+   * - 3
+     - 270fd01
+     - placement
+     - +0.186 (after setup repair)
+     - 0.00
+     - not measured
+     - 52
+     - not run
+     - 3,994,217
+     - ``003_floorplan_congestion.rst``
