@@ -180,7 +180,10 @@ rest of a word after a framing error is skipped, so a TLP whose STP falls there,
 symbols, gets no report and is counted only. A TLP longer than 1,030 DWs, or ending before three DWs, is a
 framing error. The payload limit applies to every TLP with data, and the 4 KB check to MRdLk too. The last
 beat of a framing-error TLP may carry no DW (``tlp_keep`` 0); the framer never emits an empty last beat for a
-TLP whose DWs all arrived. Two framing or DLLP errors in one 16-symbol word count once.
+TLP whose DWs all arrived. The framing-error counter counts each 16-symbol word in which the framer sees a
+framing error, so one damaged TLP can count more than once (its abort, then its END seen outside a packet),
+and two errors in one word count once. A TLP that goes unreported is never acknowledged, so the link
+partner replays it.
 Only accepted TLPs act, as the following table gives.
 
 .. list-table::
@@ -249,7 +252,9 @@ Credits
 -------
 
 Every posted TLP (MWr, Msg, MsgD) reported as accepted, malformed or poisoned returns exactly one posted header
-credit and ceil(payload DWs / 4) posted data credits. A stored write returns them when its slot in the write
+credit and ceil(payload DWs / 4) posted data credits, at most 16. The payload DWs are those the framer passes
+on: the DWs received, but no more than the length field gives, so a malformed TLP that carries more DWs than
+its length field returns the credits of its length field. A stored write returns them when its slot in the write
 queue has drained into the buffer, every other one at once. Every non-posted TLP reported as accepted returns
 one non-posted header credit, and one data credit if it carried data (CfgWr, IOWr), when the tracker takes it
 from the pending store. Malformed or poisoned non-posted TLPs return theirs at once. Duplicates, out of
