@@ -448,5 +448,20 @@ for {set chain 0} {$chain < 13} {incr chain} {
 }
 result [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in the 13 chains"
 
+# Supplies
+# Every supply pin of every instance, macros included, is on a supply net.
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+      if {$loose <= 5} {
+        puts "      [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+result [expr {$loose == 0}] "supply pins connected ($loose loose)"
+
 puts "[expr {$misses ? "$misses misses" : "no misses"}]"
 exit [expr {$misses ? 1 : 0}]
