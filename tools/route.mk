@@ -1,0 +1,74 @@
+# Clock tree, routing, finishing, ECO and hand-off views of the layout, included after tools.mk
+
+# Options that only laypnr's tree builder has
+# Without a bound the tree builder spends skew on timing; the bound covers the tree's own skew and a
+# reserve for routing. Without a slew aim it keeps register clock edges near 60 ps and the core_clk
+# tree 11 to 17 levels deep, 3.1 ns at slow; aiming at 0.16 ns at slow took it to 6 to 9 levels
+# and 2.6 ns, with 0.13 ns of slew at the typical corner. The trees are built of buffers alone:
+# the flow clones clock inverters after the tree step's first hook, and on the trees that
+# cts.tcl had built that moved the write queue's registers 0.6 ns late.
+export CTS_TOOL_ARGS := -max_skew 0.35 -max_slew 0.16 -no_inverters
+
+# The tree and routing stages take 8 threads; detailed routing is most of the run.
+ROUTE_THREADS ?= 8
+ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
+
+.PHONY: cts grt route gds eco views power-sources
+
+cts: $(LAYOUT_RESULTS)/3_place.odb
+	$(ROUTE_FLOW) $(LAYOUT_KEEP) cts
+
+# Global routing alone, for judging congestion before the detailed route
+grt: $(LAYOUT_RESULTS)/3_place.odb
+	$(ROUTE_FLOW) $(LAYOUT_KEEP) grt
+
+route: $(LAYOUT_RESULTS)/3_place.odb
+	$(ROUTE_FLOW) $(LAYOUT_KEEP) route
+
+# Final database, DEF, netlist, parasitics and the merged GDS
+gds: $(LAYOUT_RESULTS)/3_place.odb
+	$(ROUTE_FLOW) $(LAYOUT_KEEP) finish
+
+# ECO on the finished block, as a variant of its own
+# ECO_BUFFERS names a list of hand-placed delay cells, and ECO_SPEF_DIR sign-off's parasitics
+# (slow.spef and fast.spef); without it the wires are extracted first, in a session of their own.
+LAYOUT_TOP := $(notdir $(patsubst %/,%,$(dir $(LAYOUT_RESULTS))))
+ECO_RESULTS := $(dir $(LAYOUT_RESULTS))eco
+ECO_BUFFERS ?=
+ECO_SPEF_DIR ?=
+ECO_RUN = $(ROUTE_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl ECO_FROM=$(LAYOUT_RESULTS)/6_final.odb \
+  ECO_DIR=$(ECO_RESULTS) ECO_BUFFERS=$(ECO_BUFFERS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+
+eco: $(LAYOUT_RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	if [ -z "$(ECO_SPEF_DIR)" ]; then $(ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=6_eco_extract run; fi
+	$(ECO_RUN) ECO_STEP=edit RUN_LOG_NAME_STEM=6_eco run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	grep -E "^(Before|After) the ECO|^worst slack|^tns" $(LAYOUT_DIR)/logs/ihp-sg13g2/$(LAYOUT_TOP)/eco/6_eco.log
+
+# Hand-off views of the last finished variant: LEF, netlists, SPEF, Liberty and SDC
+# Each Liberty corner and each mode is written in a session of its own.
+VIEW_VARIANT ?= base
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_RUN = $(ROUTE_FLOW) FLOW_VARIANT=$(VIEW_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
+  ODB_FILE=$(dir $(LAYOUT_RESULTS))$(VIEW_VARIANT)/6_final.odb
+VIEW_FILES := $(addprefix $(LAYOUT_TOP),.lef .v _pg.v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
+
+views: $(dir $(LAYOUT_RESULTS))$(VIEW_VARIANT)/6_final.gds
+	rm -rf $(VIEWS_DIR)
+	$(VIEW_RUN) VIEW=physical RUN_LOG_NAME_STEM=7_views_physical run
+	$(VIEW_RUN) VIEW=timing CORNER=slow RUN_LOG_NAME_STEM=7_views_slow run
+	$(VIEW_RUN) VIEW=timing CORNER=fast RUN_LOG_NAME_STEM=7_views_fast run
+	$(VIEW_RUN) VIEW=constraints MODE=func RUN_LOG_NAME_STEM=7_views_func run
+	$(VIEW_RUN) VIEW=constraints MODE=shift RUN_LOG_NAME_STEM=7_views_shift run
+	cp $< $(VIEWS_DIR)/$(LAYOUT_TOP).gds
+	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+
+# Supply feed points for the IR check, where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps, every POWER_PITCH um for each net
+POWER_PITCH ?= 150
+power-sources: $(LAYOUT_RESULTS)/6_final.def
+	python3 $(FLOW_DIR)/power_sources.py $< $(BUILD_DIR)/power_sources.toml --pitch $(POWER_PITCH)
