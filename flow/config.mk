@@ -61,3 +61,4 @@ export HOLD_SLACK_MARGIN = 0.1
 # Finish
 # Decap cells break the Metal1 spacing rule of the kit's deck, so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+include $(DESIGN_FLOW_DIR)/config_route.mk

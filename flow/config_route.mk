@@ -1,0 +1,20 @@
+# Layout settings of the clock tree, routing and finishing stages
+
+# Clock tree
+# cts.tcl builds the core_clk trunk and every tree but ring_clk's, which the flow's own call of the
+# tree builder then builds.
+export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/grt.tcl
+# The stock antenna repair is left out in favour of antenna.tcl, which keeps a margin.
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GRT_ADJUST_METAL2 ?= 0.3
+export GRT_ADJUST_METAL3 ?= 0.3
+
+# Detailed route
+# Fillers go in first. Antennas left after global routing are then cured by the router with
+# bridges on the upper layers, since the rows have no room for diodes.
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/fill.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,175 @@
+# Timing ECO on the routed block: repair, hand-placed buffers, incremental routing
+# The routed database is not rebuilt. Only new and resized cells move, only the nets they touch
+# lose their wires, and the router fills those in around the rest.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# Both corners in one session, since setup is repaired at slow and hold at slow and fast
+define_corners slow fast
+foreach {corner cells macro_view} {
+  slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+  fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_view.lib
+  }
+}
+read_db $::env(ECO_FROM)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics of the routed wires
+# Extraction drops the router's patches from the database, so the wires are extracted in a session
+# of their own (ECO_STEP extract) or taken from sign-off's files. The kit's rules hold one typical
+# model, and the corners get 12% more and less capacitance, as at sign-off.
+proc corner_spefs {typical prefix} {
+  set source [open $typical]
+  set text [read $source]
+  close $source
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set target [open $prefix$corner.spef w]
+    puts -nonewline $target [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $target
+  }
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_DIR)/typ.spef
+  corner_spefs $::env(ECO_DIR)/typ.spef $::env(ECO_DIR)/
+  exit
+}
+
+set spef_dir $::env(ECO_DIR)
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  set spef_dir $::env(ECO_SPEF_DIR)
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+puts "Before the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# State before the edits
+# Each instance's master and place, and each net's pins, tell afterwards what the edits touched.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair
+# Setup first, then hold with the flow's margin. Ends that hold repair leaves get delay cells from
+# the list in ECO_BUFFERS, one line each: the cell, then the load pins that it is to drive.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
+  set list [open $::env(ECO_BUFFERS)]
+  set count 0
+  foreach line [split [read $list] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set loads [lassign $line cell]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -buffer_name eco_delay$count \
+      -net_name eco_delay$count
+    incr count
+  }
+  close $list
+  puts "Hand-placed buffers: $count"
+}
+
+# Legal places for new and resized cells only
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of the touched nets
+# A net is touched when its pins changed, or when one of its cells is new, resized or moved.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set now [net_pins $net]
+  set changed [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now}]
+  if {!$changed} {
+    foreach pin $now {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "ECO: [dict size $moved] cells new, resized or moved, $touched nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+
+# Antennas on the new wires, twice at most
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_DIR)/6_1_fill.odb
+write_sdc $::env(ECO_DIR)/6_1_fill.sdc
+
+# Timing on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/typ_after.spef
+corner_spefs $::env(ECO_DIR)/typ_after.spef $::env(ECO_DIR)/after_
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_DIR)/after_$corner.spef
+}
+puts "After the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
