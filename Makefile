@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/hydroid_rxtl.toml
 SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
+include tools/route.mk
 include tools/equiv.mk
 
 .PHONY: ci bench mutants early place-timing equiv-place model signoff clean-model
