@@ -47,3 +47,13 @@ otherwise.
      - not run
      - 3,994,217
      - ``003_floorplan_congestion.rst``
+   * - 4
+     - 3c2a007
+     - clock tree, global route (trial)
+     - -0.03 (after the tree)
+     - -0.08
+     - -0.34 slow, -0.14 fast
+     - 11,204
+     - not run
+     - not measured
+     - ``004_clock_tree.rst``
