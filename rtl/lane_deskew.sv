@@ -159,8 +159,15 @@ module lane_deskew (
       kept_count[lane] = '0;
       for (int j = 0; j < 4; j++) begin
         taking = taking || parsed_marker[lane][j];
+        // Written by place with constant selects, since a variable part-select on the left reads
+        // differently in some frontends
         if (parsed_data[lane][j] && taking) begin
-          kept[lane][10*kept_count[lane] +: 10] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
+          case (kept_count[lane])
+            3'd0: kept[lane][9:0] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
+            3'd1: kept[lane][19:10] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
+            3'd2: kept[lane][29:20] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
+            default: kept[lane][39:30] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
+          endcase
           kept_count[lane] = kept_count[lane] + 3'd1;
         end
       end
