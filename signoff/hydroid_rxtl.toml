@@ -1,10 +1,14 @@
 include = "signoff/hydroid_rxtl.limits.toml"
 design = "design.json"
 
+# The build folder can be named on the command line (-D build=...) to judge another run's layout.
+[vars]
+build = "build/hydroid_rxtl"
+
 [files]
-synth = "build/hydroid_rxtl/synth/hydroid_rxtl.v"
-def = "build/hydroid_rxtl/layout/results/ihp-sg13g2/hydroid_rxtl/base/6_final.def"
-gds = "build/hydroid_rxtl/layout/results/ihp-sg13g2/hydroid_rxtl/base/6_final.gds"
+synth = "$build/synth/hydroid_rxtl.v"
+def = "$build/layout/results/ihp-sg13g2/hydroid_rxtl/base/6_final.def"
+gds = "$build/layout/results/ihp-sg13g2/hydroid_rxtl/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
