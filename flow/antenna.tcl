@@ -1,3 +1,8 @@
+# Guides from a full route
+# The repairs of this step route again only the nets they touched, and those incremental routes
+# left some 1,200 to 1,500 tracks of overflow where a full route of the same netlist finds about 250.
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+
 # Antenna repair on the global routes
 # Diodes go in while the rows still have room, before the fill. The ratios keep a margin of 30%,
 # since detailed routes come out longer than their guides; the router cures what is left with

@@ -4,6 +4,10 @@
 # cts.tcl builds the core_clk trunk and every tree but ring_clk's, which the flow's own call of the
 # tree builder then builds.
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/cts.tcl
+# Levels by which the SRAM clock pins inside the bank channels lead the registers' leaves
+export MACRO_CLOCK_LEVELS ?= 1
+# Lead that the other SRAM clock pins may keep over the earliest register, in ns
+export MACRO_CLOCK_LEAD ?= 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/grt.tcl

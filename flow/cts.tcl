@@ -217,10 +217,11 @@ set ::fence_buffers 0
 # Each fence gets a tree of its own, so that one clock wire enters it. Registers are taken in runs of
 # eight along rows of 30 um, the buffers above them in runs of eight from west to east, and each
 # macro clock pin within 60 um of a fence gets a buffer of its own at the nearest point of that
-# fence, which for a bank is its channel. That buffer hangs one level higher than the registers'
-# leaves, so the SRAM clock comes about one buffer early: its inputs need some 1 ns of hold at slow
-# and its read takes 6.4 ns of the period. The tree builder then
-# balances the tap's tree for the delay behind each fence's root.
+# fence, which for a bank is its channel. That buffer hangs MACRO_CLOCK_LEVELS levels above the
+# registers' leaves, so the SRAM clock comes that many buffers early: its data inputs need about
+# 1 ns of hold at slow and its read takes 6.4 ns of the period, while its write setup has over 5 ns
+# to spare. The tree builder then balances the tap's tree for the delay behind each fence's root.
+set ::macro_clock_advance $::env(MACRO_CLOCK_LEVELS)
 set fenced {}
 foreach sink [sinks_of $tap] {
   lassign $sink iterm x y
@@ -241,7 +242,14 @@ dict for {group sinks} $fenced {
   set depth 0
   while {[llength $level] > 1} {
     set runs [lmap sink [lsearch -all -inline -index 3 $level macro] { list $sink }]
-    set next [lmap sink [lsearch -all -inline -index 3 $level early] { lreplace $sink 3 3 buffer }]
+    set next {}
+    foreach sink [lsearch -all -inline -index 3 $level early] {
+      if {[lindex $sink 4] > 1} {
+        lappend next [lreplace $sink 4 4 [expr {[lindex $sink 4] - 1}]]
+      } else {
+        lappend next [lreplace $sink 3 4 buffer]
+      }
+    }
     set level [lsearch -all -inline -not -index 3 $level early]
     set rows {}
     foreach sink [lsort -index 1 -real [lsearch -all -inline -not -index 3 $level macro]] {
@@ -265,7 +273,7 @@ dict for {group sinks} $fenced {
       set kind [expr {[lindex $run 0 3] eq "macro" ? "early" : "buffer"}]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-          lappend next [list $iterm $x $y $kind]
+          lappend next [list $iterm $x $y $kind $::macro_clock_advance]
         }
       }
     }
@@ -339,6 +347,52 @@ foreach net [$block getNets] {
 }
 detailed_placement
 puts "Clock buffers in fences: $::fence_buffers"
+
+# SRAM clock pins outside the channels
+# The tree builder clocks the header and pending stores up to 0.4 ns ahead of the earliest
+# register, which took core_clk to 0.68 ns of skew once routed. Each such pin gets up to three
+# small buffers of its own, until it comes no earlier than MACRO_CLOCK_LEAD before the earliest
+# register. The bank SRAMs lead their own registers on purpose and are left alone.
+set_propagated_clock [all_clocks]
+set lead $::env(MACRO_CLOCK_LEAD)
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set earliest 1e9
+  set macro_pins {}
+  foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property $cell is_memory]} {
+      lappend macro_pins [list $pin $arrival]
+    } elseif {$arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set late_enough 1
+  foreach entry $macro_pins {
+    lassign $entry pin arrival
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {$driver eq "" || [[sta::sta_to_db_inst $driver] getGroup] ne "NULL" || $arrival >= $earliest - $lead} {
+      continue
+    }
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_1 \
+      -buffer_name macro_clock_delay -net_name macro_clock_delay]
+    set_dont_touch $buffer
+    set output [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    [$block findNet $output] setSigType CLOCK
+    incr delayed
+    set late_enough 0
+  }
+  if {$late_enough} {
+    break
+  }
+  detailed_placement
+}
+puts "SRAM clock pins delayed: $delayed buffers"
 
 # The ring clock's tree, by the flow's own call
 set ::env(CTS_ARGS) [list -clk_nets [tree_names [list $ring]] {*}$options]

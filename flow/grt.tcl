@@ -12,3 +12,16 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Nets of the tree that reach no register or macro, the core_clk trunk among them, stay on Metal4
 # and Metal5, where the trunk's double-width rule applies.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Repair buffers into the fences
+# The flow's repairs at this step legalize their new buffers at once, and a cell in no group is
+# pushed out of the exclusive fences. Hold buffers for the SRAM data pins then landed up to 200 um
+# away, across the macros, and the routed slew at those pins reached 2 ns. Each repair is therefore
+# followed by the fence assignment of the placement and tree steps.
+foreach step {repair_design_helper repair_timing_helper} {
+  if {[info procs ::$step] ne "" && [info procs ::flow_$step] eq ""} {
+    rename ::$step ::flow_$step
+    proc ::$step {args} "::flow_$step {*}\$args
+      source \$::env(DESIGN_FLOW_DIR)/fence_buffers.tcl"
+  }
+}
