@@ -219,6 +219,16 @@ each tap (8 to the fifth is 32,768), so we budget 0.8 ns for the trunk and 1.9 n
 leaves 0.3 ns under the 3.0 ns limit. PIPE data changes 1.0 ns after ``rx_clkN`` at the pin, so the lane trees
 are kept short (about 1 ns) and the lane inputs get hold delay where the fast corner asks for it.
 
+The trunk is three strong buffers from the corner to a single tap at the die centre, because trees balanced
+under several taps each (an H-tree of eight) left 1.3 ns of skew between them. Every fence (lane, bank
+channel, port) gets its own small tree below the tap, so one clock wire enters each fence, and the trees
+behind clock gates are built first so the upper levels see their delay. A bank's SRAM clock pins hang one
+level above its registers' leaves, which clocks them a little early: that eases hold at the macro inputs and
+lengthens the 6.42 ns read path. The header and pending store SRAMs lie in no fence, and the tree builder
+clocked them up to 0.4 ns early, which pushed the skew over its limit; each of their clock pins gets up to
+three small buffers until it is no earlier than the earliest register. Repair and hold buffers join the fence
+of their source and loads at every stage, so that the hold chains at the SRAM inputs stay in the channels.
+
 Crossings
 ---------
 
