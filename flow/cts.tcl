@@ -49,7 +49,7 @@ proc trunk_buffer {name input x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   $inst setLocation [expr {round($x * $::um)}] [expr {round($y * $::um)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -166,7 +166,7 @@ proc tree_names {nets} {
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
     lassign [clear_place $x $y] x y
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-      -buffer_name [$net getName]_tree -net_name [$net getName]_tree]
+      -buffer_name [$net getName]_tree -net_name [$net getName]_tree_net]
     lappend names [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
     puts "Small clock [$net getName]: [llength $sinks] sinks behind one buffer"
   }
@@ -202,7 +202,7 @@ proc fence_buffer {group master x y} {
   $inst setLocation [expr {round($x * $::um)}] [expr {round($y * $::um)}]
   $inst setPlacementStatus PLACED
   [$block findGroup $group] addInst $inst
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -380,7 +380,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set buffer [insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_1 \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay]
+      -buffer_name macro_clock_delay -net_name macro_clock_delay_net]
     set_dont_touch $buffer
     set output [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
     [$block findNet $output] setSigType CLOCK
