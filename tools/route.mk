@@ -13,20 +13,30 @@ export CTS_TOOL_ARGS := -max_skew 0.35 -max_slew 0.16 -no_inverters
 ROUTE_THREADS ?= 8
 ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds eco views power-sources
+.PHONY: cts grt route gds eco views power-sources route-scripts
 
-cts: $(LAYOUT_RESULTS)/3_place.odb
+# The flow does not follow the hooks of its later stages, so the stages after placement are cleared
+# when the content of those scripts changes.
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl grt.tcl antenna.tcl fill.tcl config_route.mk) \
+  $(TOOLS_DIR)/route.mk
+ROUTE_STAMP := $(LAYOUT_RESULTS)/route_scripts.sha1
+
+route-scripts: $(LAYOUT_RESULTS)/3_place.odb
+	@new=$$(cat $(ROUTE_SCRIPTS) | sha1sum); old=$$(cat $(ROUTE_STAMP) 2>/dev/null || true); \
+	if [ "$$new" != "$$old" ]; then rm -f $(LAYOUT_RESULTS)/[4-6]_*; echo "$$new" > $(ROUTE_STAMP); fi
+
+cts: route-scripts
 	$(ROUTE_FLOW) $(LAYOUT_KEEP) cts
 
 # Global routing alone, for judging congestion before the detailed route
-grt: $(LAYOUT_RESULTS)/3_place.odb
+grt: route-scripts
 	$(ROUTE_FLOW) $(LAYOUT_KEEP) grt
 
-route: $(LAYOUT_RESULTS)/3_place.odb
+route: route-scripts
 	$(ROUTE_FLOW) $(LAYOUT_KEEP) route
 
 # Final database, DEF, netlist, parasitics and the merged GDS
-gds: $(LAYOUT_RESULTS)/3_place.odb
+gds: route-scripts
 	$(ROUTE_FLOW) $(LAYOUT_KEEP) finish
 
 # ECO on the finished block, as a variant of its own
