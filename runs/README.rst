@@ -57,3 +57,13 @@ otherwise.
      - not run
      - not measured
      - ``004_clock_tree.rst``
+   * - 5
+     - 99843ef
+     - GDS
+     - +0.28 (flow's report)
+     - 0.00
+     - -0.02 slow
+     - 241
+     - 0
+     - 4,175,425
+     - ``005_first_route.rst``
