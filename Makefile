@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
 
-.PHONY: ci bench mutants early place-timing equiv-place model signoff clean-model
+.PHONY: ci bench mutants early place-timing equiv-place doc-picture model signoff clean-model
 
 # The test command of CI: function checks, then the flow at full size as far as it goes
 ci: bench place-def place-timing congestion check-floorplan early equiv-place
@@ -38,6 +38,12 @@ equiv-place: $(PLACED_NETLIST)
 # Constraints and taps on the placed design
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# The README's picture, from the routed layout (ImageMagick reduces it)
+doc-picture: $(LAYOUT_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE=$(BUILD_DIR)/hydroid_rxtl_routed.png \
+	  $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl
+	convert $(BUILD_DIR)/hydroid_rxtl_routed.png -resize 640x -colors 32 PNG8:doc/layout.png
 
 # Murphi models of the ordering rules, outside CI
 MODEL_DIR := build/model
