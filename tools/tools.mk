@@ -27,7 +27,7 @@ SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth core-area floorplan place cts place-def picture congestion check-floorplan
+.PHONY: synth core-area floorplan place place-def picture congestion check-floorplan
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -76,9 +76,6 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 
 place: $(LAYOUT_RESULTS)/3_place.odb
-
-cts: $(LAYOUT_RESULTS)/3_place.odb
-	$(LAYOUT_FLOW) $(LAYOUT_KEEP) cts
 
 # The viewer and sign-off read the placed design as DEF.
 place-def: $(LAYOUT_RESULTS)/3_place.def
