@@ -394,5 +394,42 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "SRAM clock pins delayed: $delayed buffers"
 
+# Clock fanout
+# The kit's fanout limit of 8 binds clock nets too, and the tap and the lane clock ports ended with
+# the fence roots and the builder's own buffers together on one net (13 loads). Such a net gets one
+# more level for all its loads, in groups of at most 8 taken along x, so every branch gains the same
+# buffer delay.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[llength [sinks_of $net]] <= 8} {
+    continue
+  }
+  set name [$net getName]
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set pins [lmap sink [lrange $sinks $first [expr {$first + $size - 1}]] { lindex $sink 0 }]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 \
+      -buffer_name ${name}_split -net_name ${name}_split_net]
+    set_dont_touch $buffer
+    set output [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    [$block findNet $output] setSigType CLOCK
+    incr split
+  }
+  puts "Clock net $name: [llength $sinks] loads split behind $groups buffers"
+}
+if {$split} {
+  detailed_placement
+}
+
 # The ring clock's tree, by the flow's own call
 set ::env(CTS_ARGS) [list -clk_nets [tree_names [list $ring]] {*}$options]

@@ -78,8 +78,11 @@ remove_fillers
 global_route -start_incremental
 
 # Repair
-# Setup first, then hold with the flow's margin. Ends that hold repair leaves get delay cells from
-# the list in ECO_BUFFERS, one line each: the cell, then the load pins that it is to drive.
+# Slew and capacitance first, with a margin because sign-off reads its own extraction: the first
+# whole sign-off run found the SRAM mask pins of bank 0 at 0.67 ns against 0.595 and two long nets
+# over 300 fF. Then setup, then hold with the flow's margin. Ends that hold repair leaves get delay
+# cells from the list in ECO_BUFFERS, one line each: the cell, then the load pins that it is to drive.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
