@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
 
-.PHONY: ci bench mutants early place-timing equiv-place doc-picture model signoff clean-model
+.PHONY: ci bench mutants early place-timing equiv-place doc-picture model signoff own-checks clean-model
 
 # The test command of CI: function checks, then the flow at full size as far as it goes
 ci: bench place-def place-timing congestion check-floorplan early equiv-place
@@ -44,6 +44,26 @@ doc-picture: $(LAYOUT_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE=$(BUILD_DIR)/hydroid_rxtl_routed.png \
 	  $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl
 	convert $(BUILD_DIR)/hydroid_rxtl_routed.png -resize 640x -colors 32 PNG8:doc/layout.png
+
+# Whole sign-off from a clean checkout: layout to GDS, the ECO stage, the sign-off command on the ECO
+# variant, then the project's own checks on the same layout and the parasitics that sign-off extracted
+SIGNOFF_OUT := build/signoff/hydroid_rxtl
+ECO_LAYOUT := $(dir $(LAYOUT_RESULTS))eco
+
+signoff:
+	$(MAKE) gds
+	$(MAKE) eco
+	$(MAKE) power-sources
+	signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+
+own-checks:
+	LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def LAYOUT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  LAYOUT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWER) -exit -no_init scripts/clock_report.tcl
+	LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def LAYOUT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  LAYOUT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWER) -exit -no_init scripts/gray_bus_report.tcl
+	tools/xcheck.sh
+	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v
 
 # Murphi models of the ordering rules, outside CI
 MODEL_DIR := build/model
