@@ -110,7 +110,11 @@
       "+test=axi",
       "+test=link_errors",
       "+test=ordering",
-      "+test=ring"
+      "+test=ring",
+      "+test=review",
+      "+test=workload +seed=2",
+      "+test=ordering +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
