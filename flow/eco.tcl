@@ -85,6 +85,11 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold repair strings small buffers in front of the SRAM data pins, and on routed wires their slew
+# reached 1.9 ns at slow, so design repair runs once more and hold repair after it.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
   set list [open $::env(ECO_BUFFERS)]
   set count 0
@@ -94,7 +99,7 @@ if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
     }
     set loads [lassign $line cell]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -buffer_name eco_delay$count \
-      -net_name eco_delay$count
+      -net_name eco_delay${count}_net
     incr count
   }
   close $list
