@@ -67,3 +67,23 @@ otherwise.
      - 0
      - 4,175,425
      - ``005_first_route.rst``
+   * - 6
+     - 99843ef
+     - whole sign-off (base)
+     - met (setup)
+     - 0.00
+     - -0.055 fast
+     - 241
+     - 0 (router); deck not finished
+     - 4,175,425
+     - ``006_first_signoff.rst``
+   * - 7
+     - 6b8be43
+     - ECO, slack and electrical
+     - +0.403
+     - 0.00
+     - +0.031
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``007_eco_closure.rst``
