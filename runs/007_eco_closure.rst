@@ -26,5 +26,5 @@ Not run on this layout: the rest of the sign-off command (a whole run takes abou
 in this session), and the project's clock report. The clock report on run 6's layout with sign-off's
 parasitics found ``core_clk`` skew 0.641 ns at slow against 0.6 (insertion 2.77 ns), the earliest sink a
 header-store SRAM clock pin and the latest a bank 2 capture register; every lane clock passed (insertion at
-most 2.24 ns, skew at most 0.496 ns), and every Gray bus passed (delay at most 0.403 ns, spread at most
-0.221 ns at fast).
+most 2.24 ns, skew at most 0.496 ns), and every Gray bus passed (delay at most 1.022 ns, spread at most
+0.590 ns, both at slow).
