@@ -75,7 +75,8 @@ First review
      - medium
      - Every core register takes a reset whose assertion is synchronized; address, data and mask registers
        at the macro pins are not reset.
-     - bench ``resets``: core reset in each cycle of a buffer write, contents checked
+     - bench ``resets``: core reset in 30 successive cycles of a buffer write, each line all old or all
+       new (passes on the RTL; the gate-level run is open), contents checked
    * - R10
      - A TLP with a good LCRC but a bad length, an oversized payload, a 4 KB crossing or EP set acted as a good
        request, and a read that overran its window returned another stream's data.
@@ -132,13 +133,13 @@ Second review
      - high
      - Every posted TLP that consumed credits returns exactly one header credit and ceil(payload / 16 bytes)
        data credits, a stored one when its slot frees, every other one at once.
-     - bench ``workload`` and ``link_errors``: the link partner counts its credits and checks that they
-       balance at the end
+     - bench: every run compares the posted credits taken and returned; ``review`` mixes unaligned
+       256-byte writes, messages, dropped, malformed and poisoned writes (passes)
    * - S2
      - A replayed write needs no credit. Arriving while both slots are full, it overwrote an accepted write.
      - high
      - A TLP that arrives with no free slot is never written. The framer still reports it.
-     - bench ``link_errors``: replay of an accepted write while both slots are full
+     - bench ``review``: a replay arriving while both slots are full leaves the buffer unchanged (passes)
    * - S3
      - A core reset abandons AXI bursts that the buffer manager still has open.
      - medium
@@ -151,7 +152,8 @@ Second review
      - medium
      - Every ``core_clk`` register resets synchronously; only the port handshakes are gated by the
        asynchronous reset.
-     - bench ``resets``: core reset in each cycle of a buffer write
+     - bench ``resets``: core reset in 30 successive cycles of a buffer write, each line all old or all
+       new (passes on the RTL; the gate-level run is open)
    * - S5
      - Both ring handshake flops copy each other during reset, so a pulse circulates and causes a false
        access.
@@ -164,8 +166,8 @@ Second review
      - high
      - A read waits only while its stamp lies after the committed count and up to the received count, modulo
        16. Once passed, the fence stays passed in the tracker entry.
-     - tracker pipeline model (counterexample without the fix); bench ``ordering``: many writes while a read
-       waits
+     - tracker pipeline model (counterexample without the sticky flag); bench ``review``: a read completes
+       after 24 later writes commit while it waits (passes)
 
 Review of the floorplan change
 ------------------------------
