@@ -10,7 +10,10 @@ configuration.
 Passed: lock, design, size (92,859 logic cells of the 200,000 ceiling), structure, placement, grid, antenna,
 equiv, coverage, macros, parasitics, corners, power, exceptions, constrained, clocks, sdc, routing, lvs, ir
 (worst static drop 0.13% on VDD and 0.10% on VSS, against 3%) and rtl (13 of 73,195 compare points rest on
-20,000 random cycles). DRC had not finished when this record was written.
+20,000 random cycles), drc (the kit's deck, 5,665 s, no waiver) and goals. The verdict line was
+``SIGNOFF FAIL hydroid_rxtl (not signed off): 23 passed; failed: bench, gatesim, crossings, slack, electrical,
+record; open: mutants``. The record check failed because ``runs/signoff.csv`` does not exist yet; it is
+written by a run with ``--record``.
 
 Failed, with the cause and what followed:
 

@@ -74,7 +74,7 @@ otherwise.
      - 0.00
      - -0.055 fast
      - 241
-     - 0 (router); deck not finished
+     - 0 (router and kit deck)
      - 4,175,425
      - ``006_first_signoff.rst``
    * - 7
