@@ -22,3 +22,9 @@ export GRT_ADJUST_METAL3 ?= 0.3
 # bridges on the upper layers, since the rows have no room for diodes.
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# Largest lead in ns that a lane word gate's registers may keep over their clock's latest register
+# before the ECO delays the gate's clock; the limit is 0.5 and sign-off's extraction read up to 0.03
+# more than the flow's own.
+export SKEW_TRIM ?= 0.38

@@ -77,6 +77,81 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Lane clock skew trim
+# The tree builder balances the trees behind the lane word gates against its own wire estimate.
+# Once extracted, two gates of lane 2 led the lane's latest register by 0.54 ns at slow, against a
+# limit of 0.5. A gate whose registers lead their clock's latest register by more than SKEW_TRIM ns
+# gets a small buffer ahead of its clock pin, inside its fence, for up to four rounds.
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[gate_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+set trim $::env(SKEW_TRIM)
+set ::um [expr {double([$block getDbUnitsPerMicron])}]
+set trimmed 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    foreach inst [$block getInsts] {
+      if {![regexp {lgcp} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set arrivals [lmap sink [gate_sinks [$output getNet]] { get_property [get_pins $sink] arrival_max_rise }]
+      set clocks [lmap item [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $item }]
+      if {![llength $arrivals] || $clock ni $clocks} {
+        continue
+      }
+      set earliest [lindex [lsort -real $arrivals] 0]
+      if {$latest - $earliest <= $trim} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set buffer [insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell sg13g2_buf_1 \
+        -location [list [expr {$x / $::um}] [expr {$y / $::um}]] \
+        -buffer_name clock_trim$trimmed -net_name clock_trim${trimmed}_net]
+      set_dont_touch $buffer
+      set new [sta::sta_to_db_inst $buffer]
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $new
+      }
+      [[$new findITerm X] getNet] setSigType CLOCK
+      puts [format "Skew trim: %s led %s's latest register by %.3f ns" [$inst getName] $clock \
+        [expr {$latest - $earliest}]]
+      incr added
+      incr trimmed
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+puts "Skew trim: $trimmed buffers"
+
 # Repair
 # Slew and capacitance first, with a margin because sign-off reads its own extraction: the first
 # whole sign-off run found the SRAM mask pins of bank 0 at 0.67 ns against 0.595 and two long nets
