@@ -8,14 +8,15 @@ include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
 
-.PHONY: ci bench mutants early place-timing equiv-place doc-picture model signoff own-checks clean-model
+.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model
 
-# The test command of CI: function checks, then the flow at full size as far as it goes
-ci: bench place-def place-timing congestion check-floorplan early equiv-place
+# The test command of CI: function checks and coverage, then the flow at full size through detailed routing
+# and the ECO stage
+ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check
 
-# Bench and design checks of the sign-off command
+# Bench, coverage and design checks of the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
@@ -38,6 +39,15 @@ equiv-place: $(PLACED_NETLIST)
 # Constraints and taps on the placed design
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Routed layout in CI: a router DRC violation or a negative slack fails unless signoff/pending names it
+ROUTE_DRC_REPORT := $(subst /results/,/reports/,$(LAYOUT_RESULTS))/5_route_drc.rpt
+
+route-check:
+	$(MAKE) gds
+	$(MAKE) eco
+	python3 scripts/route_drc.py $(ROUTE_DRC_REPORT) $(dir $(LAYOUT_RESULTS))eco/eco_drc.rpt
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/route
 
 # The README's picture, from the routed layout (ImageMagick reduces it)
 doc-picture: $(LAYOUT_RESULTS)/6_final.def
