@@ -87,3 +87,13 @@ otherwise.
      - 0 (router)
      - not measured
      - ``007_eco_closure.rst``
+   * - 8
+     - 69e8894, 4685f5b
+     - whole sign-off (ECO), ended by lack of memory after 22 checks; skew trim
+     - +0.403
+     - 0.00
+     - +0.031
+     - 241
+     - 0 (router)
+     - not measured
+     - ``008_eco_layout.rst``
