@@ -59,12 +59,14 @@ doc-picture: $(LAYOUT_RESULTS)/6_final.def
 # variant, then the project's own checks on the same layout and the parasitics that sign-off extracted
 SIGNOFF_OUT := build/signoff/hydroid_rxtl
 ECO_LAYOUT := $(dir $(LAYOUT_RESULTS))eco
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds
 	$(MAKE) eco
 	$(MAKE) power-sources
-	signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 own-checks:
