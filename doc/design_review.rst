@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the
 requirements and the plan. A second review of the plan followed. Each finding below was worked through a
-concrete case, and the plan and the specification now carry its fix. The last column names the bench run or
-flow run that covers it; a run marked "milestone 2" does not exist yet.
+concrete case, and the plan and the specification now carry its fix. The last column names the bench run, the
+numbered flow run of the run records or the layout database that covers it. Run 8's placed database is the
+placement under run 8's layout, and run 8's ECO layout is the routed database after its ECO stage. Figures of
+the clock trees on the final layout come from run 9.
 
 First review
 ------------
@@ -76,7 +78,8 @@ First review
      - Every core register takes a reset whose assertion is synchronized; address, data and mask registers
        at the macro pins are not reset.
      - bench ``resets``: core reset in 30 successive cycles of a buffer write, each line all old or all
-       new (passes on the RTL; the gate-level run is open), contents checked
+       new, contents checked. Passes on the RTL and, in the sign-off command's gatesim check, on the
+       synthesized and the final netlist (24 of 24 items after the bench fix of commit f4e672b)
    * - R10
      - A TLP with a good LCRC but a bad length, an oversized payload, a 4 KB crossing or EP set acted as a good
        request, and a read that overran its window returned another stream's data.
@@ -88,31 +91,38 @@ First review
        leaves out about 15,000 flops.
      - high
      - Cells planned at about 2.3 mm2 after tree and repair; core and regions sized from flop counts.
-     - placement run: per-region density and the floorplan check
+     - run 3: 59% utilization, floorplan check passed. Run 8's placed database: floorplan check passes, 2.31
+       mm2 of cells, 58.8% of the core with the macros, lane fences at 51%, port fences at 47 to 50%. Run 8's
+       ECO layout: 2.55 mm2 of cells, 62.4%
    * - R12
      - Bank 0's channel had one exit for about 455 nets against 476 tracks.
      - high
      - The channel holds only the macro-pin registers; the arbiter sits in the corridor.
-     - global route: overflow map around bank 0
+     - run 3: overflow 52, tightest gcell 115% in corridor A at bank 0's port fence. Run 8's layout:
+       overflow 241, four gcells there 1 or 2 tracks over in the final congestion report, no router
+       violation
    * - R13
      - The locked cell ceiling lets synthesis pass at up to 300,000 cells, beyond the one-level capacity of
        about 150,000.
      - medium
      - No change to the ceiling. The planned size is held by the cell count at the first synthesis, with
        ``TRACKER_ENTRIES`` set nearest to 100,000 cells.
-     - first synthesis: cell count in its run record
+     - run 1c: cell count. Runs 6 and 8: the size check passed at 92,859 logic cells
    * - R14
      - A facing pair is 482.68 um tall in a 482 um band, so the outer macros left the core.
      - low
      - Bands of 483 um and spaces of 785 um with halos; the later floorplan change made the bands 543 um
        (review of the floorplan change below).
-     - floorplan check (macros inside the core, legal)
+     - run 3 and run 8's placed database: floorplan check (macros inside the core and the 543 um bands,
+       10 um keep-outs clear). Runs 6 and 8: the macros and placement checks passed
    * - R15
      - The clock budget gave the trunk 1.5 ns and the local tree 1.2 ns, which five levels at fanout 8 cannot
        meet; the macro hold figures were wrong.
      - low
      - Trunk 0.8 ns, local tree 1.9 ns; macro hold 1.05 ns at slow and 0.41 ns at fast.
-     - clock report of the routed design (milestone 2)
+     - clock report on run 8's layout with sign-off's parasitics: ``core_clk`` insertion 2.710 ns, skew
+       0.466 ns at slow (pass). The split between trunk and local tree was not measured. Final figures:
+       run 9
 
 Second review
 -------------
@@ -153,7 +163,8 @@ Second review
      - Every ``core_clk`` register resets synchronously; only the port handshakes are gated by the
        asynchronous reset.
      - bench ``resets``: core reset in 30 successive cycles of a buffer write, each line all old or all
-       new (passes on the RTL; the gate-level run is open)
+       new. Passes on the RTL and on both netlists in the sign-off command's gatesim check (24 of 24
+       items after commit f4e672b)
    * - S5
      - Both ring handshake flops copy each other during reset, so a pulse circulates and causes a false
        access.
@@ -189,50 +200,75 @@ in the change worked through it from the requirements and the plan alone.
      - Exclusive lane and channel fences admit only their members, so the lane clock trees (about 90 buffers
        a lane), the PIPE hold delay cells and the channels' clock leaves must sit outside and reach back in.
      - medium
-     - Open. Repair buffers of the bank pins already join their fence; clock-tree and hold cells do not yet.
-     - clock report of the routed design (milestone 2): ``rx_clkN`` insertion and skew
+     - In for ``core_clk``, the channels and the hold cells, partly for the lane clocks. ``flow/cts.tcl``
+       builds a ``core_clk`` tree of member buffers in every fence, so one ``core_clk`` wire enters each,
+       and drives each bank's SRAM clock pins from buffers in its channel. A leaf net that still reaches
+       into a fence from outside ends on one entry buffer inside it. ``flow/fence_buffers.tcl`` adds
+       every buffer, delay and tie cell that serves one fence to it. Open: part of each ``rx_clkN`` tree
+       stays outside its lane fence, and its nets cross the fence edge.
+     - run 8's ECO layout: of each ``rx_clkN`` tree, 276 to 314 buffers and all 16 clock gates lie in the lane
+       fence and 37 to 68 buffers outside it, and 21 to 26 of its nets cross the fence edge. Every PIPE delay
+       cell lies in its lane fence. Clock report on run 8's layout with sign-off's parasitics: ``rx_clk0`` to
+       ``rx_clk3`` insertion at most 2.270 ns, skew up to 0.536 ns on ``rx_clk2`` (fail). Run 8's lane skew
+       trim took ``rx_clk2`` from 0.507 to 0.339 ns in the flow's own extraction. Final figures: run 9
    * - F2
      - The port fences of banks 0, 2 and 3 lie inside the corridors' 30% partial blockage, while their
        multiplexers need 30 to 46% of the fence.
      - medium
-     - Open. Placement was legal with every port cell inside its fence; the fences are to be taken out of
-       the blockage if repair after the tree cannot fit.
-     - placement runs: floorplan check (port cells inside their fence)
+     - In. Each port fence stands beside its inner macro and the corridor's partial blockage starts at
+       the fence's east edge, so the fence lies outside it (``flow/macros.tcl``).
+     - run 8's placed database: floorplan check, every port cell inside its fence, fences at 47 to 50%.
+       Run 8's ECO layout: 49 to 51%, every port cell inside
    * - F3
      - The centre band must hold its logic at about 69 to 72% density, not the 62% of the core, and the plan
        does not derive it.
      - low
-     - Open. Placement reached 59% overall with an overflow of 52; the band's density is to be derived in the
-       plan at RTL freeze.
-     - placement run 3: global-route overflow
+     - In the plan (Floorplan). The band came out below the core's density, not above it, at 55.2%
+       placed against 58.8% for the core and 60.9% against 62.4% after the ECO, because the macro bands
+       hold 0.49 mm2 of the placed cells. We counted standard cells whose centre lies in the band, fill
+       excluded, over the band less the macro halos that reach into it.
+     - run 8's placed database and ECO layout. Run 3: overflow 52. Run 8: overflow 241, no router
+       violation
    * - F4
      - Four lane fences of 261 um exceed the 1,042.6 um centre band by 1.4 um.
      - low
-     - Open. The fences are to be computed as a quarter of the centre band when the outline is set again.
-     - floorplan check
+     - In. ``flow/floorplan.tcl`` makes each lane fence a quarter of the centre band, 260.54 um of its
+       1,042.14 um, so the four fences fill it exactly. They are 522.7 to 524.6 um wide.
+     - run 8's placed database: fence boxes, floorplan check (lane fences at the west edge, every lane
+       cell inside)
    * - F5
      - Gates that read ``core_srst_n`` or a PIPE pin fall outside a lane by the membership rule.
      - low
-     - Reset and nets of more than 32 pins are not followed by the rule; gates fed from PIPE pins remain
-       outside their fence.
-     - global-route overflow at the lane fences' edges
+     - In. Reset synchronizers and nets of more than 32 pins are not followed by the rule
+       (``flow/floorplan.tcl``). A PIPE pin gives a gate no owner, so the gate joins the lane of the
+       registers around it, and the buffers and delay cells on PIPE nets join it after repair.
+     - run 8's ECO layout: all 164 gates fed from PIPE pins, and every buffer and delay cell on those
+       nets, lie in their lane's fence. Run 8's final congestion report: no gcell over capacity at the
+       lane fences' east edges
    * - F6
      - The plan's "785 um with its halo" describes a halo of at most 0.26 um, and the header store's macros
        stand 2 um apart.
      - low
-     - Wording to be corrected; the macros have no halo beyond the band, and the header store's 2 um gap is
-       kept free of cells.
-     - floorplan check (macros legal, gap empty)
+     - In the plan (Floorplan). A pair takes 785 by 543 um of its band, and the 10 um halo comes on top,
+       beside the pair and 9.68 um into the centre band. The header store's 2 um gap lies inside both
+       halos.
+     - run 8's placed database: floorplan check (10 um keep-outs clear, a blockage for every macro). Run
+       8's ECO layout: no cell in the header store's gap
    * - F7
      - The plan says every bank's wires leave at the channel's east end, and also that bank 3's read data
        leaves at both ends.
      - low
-     - Wording to be corrected; the capacity figure holds either way.
-     - none needed
+     - In the plan (Floorplan). Most wires leave at the east end and some at the west end. The
+       capacity figure holds either way.
+     - run 8's ECO layout: nets of each channel by the side of their outside pins. Run 8: no router
+       violation
    * - F8
      - The AXI output flops are the farthest clock sinks, which leaves about 0.9 ns for clock to output and
        the route to the north pins within the 4.0 ns budget.
      - low
-     - Open. To be judged on the routed design; the fix is to keep the AXI output registers at the pins and
-       budget the tree there.
-     - sign-off timing (milestone 2), north port paths
+     - None needed. The north port paths meet on the routed design with 0.962 ns of setup to spare, so the
+       AXI output registers were not tied to the pins. The worst path starts at the last stage of the core
+       reset synchronizer, not at an AXI register.
+     - sign-off slack on run 8's ECO layout: output setup in ``func`` at slow +0.962 ns
+       (``u_core_reset.stage3`` to ``axi_awready``), output hold +0.647 ns at slow. The last gates before
+       the AXI outputs lie up to 510 um from their pins (median 256 um) in run 8's ECO layout

@@ -81,9 +81,12 @@ the next expected sequence number, and reports every TLP on ``dll_seq_*`` in the
 
 The framer's output carries one beat a cycle, while back-to-back TLPs of 4n + 1 DWs arrive slightly faster
 than that (a 5-DW TLP takes 7 DW times on the link and two beats out). A three-entry beat queue absorbs the
-difference. A sustained storm of such TLPs cannot occur, because the posted credits allow two writes per
-flow-control loop and reads and completions fit in one beat per 1.25 cycles; should the queue still fill, the
-TLP that overflows it is reported as a framing error, so the link partner replays it.
+difference. Writes are held back by the posted credits (two per flow-control loop) and a read takes one
+beat, but completions are not limited by credits. A run of completions with two data DWs (five DWs each)
+fills the queue after a few TLPs. The TLP that overflows it is reported as a framing error and the link
+partner replays it, so only link time is lost. In the bench's completion storm, 32 such completions gave 24
+framing errors and were all accepted after seven replay rounds. Completions answer only the bridge's own
+configuration and register reads, so such a run is not expected in operation.
 
 The decoder matches the address against the eight windows in one cycle and translates it in the next. Writes
 stream into the write queue as buffer lines, realigned and byte-swapped into the buffer's little-endian order.
@@ -228,6 +231,9 @@ lengthens the 6.42 ns read path. The header and pending store SRAMs lie in no fe
 clocked them up to 0.4 ns early, which pushed the skew over its limit; each of their clock pins gets up to
 three small buffers until it is no earlier than the earliest register. Repair and hold buffers join the fence
 of their source and loads at every stage, so that the hold chains at the SRAM inputs stay in the channels.
+The buffers of a lane clock's tree join its lane fence in the same way where they serve only that lane. In
+run 8's ECO layout 37 to 68 buffers of each lane tree remain outside the fence, and 21 to 26 of its nets
+cross the fence edge.
 
 Crossings
 ---------
@@ -276,20 +282,29 @@ Floorplan
 ---------
 
 The core is sized so that cells and macros fill 62% of it, as a 1.5:1 rectangle with its long edges north and
-south. The specification's 1.8 mm2 of cells leaves out the flops that the plan fixes (about 15,000 at 63.5 um2
-after the scan swap), so we plan for about 2.3 mm2 of cells after tree and repair. With 1.68 mm2 of macros
-that is 3.98 mm2, a core of 6.42 mm2, or about 3,100 x 2,070 um. The outline is set again from the measured
-area at RTL freeze.
+south. The specification's 1.8 mm2 of cells leaves out the flops that the plan fixes, so the outline is
+computed from the synthesized netlist whenever it changes. Its cells come to 2.11 mm2, with each of its
+23,016 flops counted at the area of its scan twin and the synthesis buffers left out, and we add a fifth for
+the tree, the repair and the rebuilt buffers. With 1.68 mm2 of macros that is 4.21 mm2, a core of 6.79 mm2,
+or 3,192.48 x 2,128.14 um. Run 8's layout holds 2.31 mm2 of cells after placement (58.8% of the core with the
+macros) and 2.55 mm2 after the ECO (62.4%).
 
 Macros are not rotated, since their power pins run upright on Metal4 and are crossed by the Metal5 straps.
 Each bank is a facing pair, in which the outer macro's pins and the inner macro's pins face a 160 um channel,
-so a pair is 543 um tall and needs 785 um with its halo. Because the macros block Metal1 to Metal4, vertical
-routing runs only in the corridors between them. The channel was first planned at 100 um. Every one of a
-bank's wires, about 290, leaves the channel at its east end, and there a 100 um channel has about as many
-horizontal tracks at the global router's adjustments. The first full-size placements overflowed at that
-end with channels of 100 and 130 um, and with 160 um they do not.
+so a pair is 542.68 um tall and 784.48 um wide and takes 543 by 785 um of its band. The 10 um placement halo
+around each macro comes on top of that. It takes room beside the pair and reaches 9.68 um into the centre
+band. Because the macros block Metal1 to Metal4, vertical routing runs only in the corridors between
+them.
 
-The table gives the floorplan of the first synthesized netlist, whose core is 3,192 x 2,128 um.
+The channel was first planned at 100 um. Most of a bank's wires, about 290, leave the channel at its east
+end, and there a 100 um channel has about as many horizontal tracks at the global router's adjustments. Some
+leave at the west end instead, such as part of the read data of banks 2 and 3 and some scan nets. In run 8's
+ECO layout, counted by the side on which each net's pins outside the channel lie, 247 to 348 nets of a bank
+lie east of it, 31 to 42 of banks 1 to 3 lie west of it (none of bank 0), and 24 to 105 lie level with it and
+can leave at either end. The first full-size placements overflowed at the east end with channels of 100 and
+130 um, and with 160 um they do not.
+
+The table gives the floorplan of run 8's layout, whose core is 3,192.48 x 2,128.14 um.
 Coordinates are core micrometres from the south-west corner.
 
 .. list-table::
@@ -317,10 +332,10 @@ Coordinates are core micrometres from the south-west corner.
      - 3152 to 3192
      - routing strip, no cells
    * - centre, y 543 to 1585
-     - 0 to 522
-     - lane fences, lane 0 north, each 261 um tall, with its pins and ``rx_clkN``
+     - 0 to 525
+     - lane fences, lane 0 north, each a quarter of the band (260.5 um) tall, with its pins and ``rx_clkN``
    * -
-     - 522 to 3192
+     - 525 to 3192
      - deskew, framer, decoder, write queue, register file, tracker and builder, east pins
    * - south, y 0 to 543
      - 0 to 300
@@ -345,7 +360,7 @@ Coordinates are core micrometres from the south-west corner.
      - routing strip, no cells
 
 Each lane fence holds its lane's registers and every gate whose inputs and outputs reach only that lane's
-registers, at half density, so it is about 520 um wide. The fences are exclusive, and when they held the
+registers, at half density, so it is about 523 um wide. The fences are exclusive, and when they held the
 registers alone the lanes' gates were placed east of them, so that all of the lanes' wires crossed the fence
 edges.
 
@@ -356,11 +371,18 @@ with the channel, the write data nets, which reach every bank, would run from on
 straight through the channels between them. The corridors carry a partial placement blockage that keeps
 cells to 30% of them. Corridor B is 310 um wide because bank 3's read data leaves its channel at both ends,
 and part of it joins bank 2's wires there. The header store's bottom macro stands 2 um under the middle
-one, since a wider gap is a slot open only to the west that the placer fills with logic. The header and
-pending stores stand 40 um off the east edge with that strip kept free of cells, because the east ends of
-their channels would otherwise open only into the die's margin. Buffers and tie cells that repair adds
-for a bank's macro pins join that bank's channel fence. The rest of the centre band has no fences, and
-global placement is timing-driven.
+one, since a wider gap is a slot open only to the west that the placer fills with logic. The gap lies inside
+both macros' halos, so no cell is placed in it. The header and pending stores stand 40 um off the east edge
+with that strip kept free of cells, because the east ends of their channels would otherwise open only into
+the die's margin. Buffers and tie cells that repair adds for a bank's macro pins join that bank's channel
+fence. The rest of the centre band has no fences, and global placement is timing-driven.
+
+The centre band, 3,192.48 x 1,042.14 um between the macro bands, holds most of the logic. The halos of the
+inner bank macros reach into it, which leaves 3.30 mm2 for cells. In run 8's placed database the standard
+cells whose centre lies in the band cover 1.82 mm2 of it, a density of 55% against 59% for the whole core.
+After the tree, the repair and the ECO (run 8's ECO layout, fill left out) they cover 2.01 mm2, or 61%
+against 62%. The lane fences are at 51% and 64%, and the rest of the band at 56% and 60%. The band is no
+denser than the core because 0.49 mm2 of the placed cells lie in the macro bands beside the macros.
 
 Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
 
