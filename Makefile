@@ -49,10 +49,10 @@ route-check:
 	python3 scripts/route_drc.py $(ROUTE_DRC_REPORT) $(dir $(LAYOUT_RESULTS))eco/eco_drc.rpt
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/route
 
-# The README's picture, from the routed layout (ImageMagick reduces it)
-doc-picture: $(LAYOUT_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE=$(BUILD_DIR)/hydroid_rxtl_routed.png \
-	  $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl
+# The README's picture, from the ECO layout (ImageMagick reduces it)
+doc-picture:
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(dir $(LAYOUT_RESULTS))eco/6_final.def \
+	  PICTURE=$(BUILD_DIR)/hydroid_rxtl_routed.png $(VIEWER) -exit -no_init $(FLOW_DIR)/picture.tcl
 	convert $(BUILD_DIR)/hydroid_rxtl_routed.png -resize 640x -colors 32 PNG8:doc/layout.png
 
 # Whole sign-off from a clean checkout: layout to GDS, the ECO stage, the sign-off command on the ECO
