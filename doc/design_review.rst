@@ -79,7 +79,7 @@ First review
        at the macro pins are not reset.
      - bench ``resets``: core reset in 30 successive cycles of a buffer write, each line all old or all
        new, contents checked. Passes on the RTL and, in the sign-off command's gatesim check, on the
-       synthesized and the final netlist (24 of 24 items after the bench fix of commit f4e672b)
+       synthesized and the final netlist (24 of 24 items in run 9, after the bench fix of commit f4e672b)
    * - R10
      - A TLP with a good LCRC but a bad length, an oversized payload, a 4 KB crossing or EP set acted as a good
        request, and a read that overran its window returned another stream's data.
@@ -120,9 +120,9 @@ First review
        meet; the macro hold figures were wrong.
      - low
      - Trunk 0.8 ns, local tree 1.9 ns; macro hold 1.05 ns at slow and 0.41 ns at fast.
-     - clock report on run 8's layout with sign-off's parasitics: ``core_clk`` insertion 2.710 ns, skew
-       0.466 ns at slow (pass). The split between trunk and local tree was not measured. Final figures:
-       run 9
+     - clock report of run 9 with sign-off's parasitics: ``core_clk`` insertion 2.710 ns, skew 0.466 ns at
+       slow (pass). The trunk reaches its tap's output at 0.886 ns with derates, somewhat over its 0.8 ns,
+       and the trees below take at most 1.824 ns.
 
 Second review
 -------------
@@ -164,7 +164,7 @@ Second review
        asynchronous reset.
      - bench ``resets``: core reset in 30 successive cycles of a buffer write, each line all old or all
        new. Passes on the RTL and on both netlists in the sign-off command's gatesim check (24 of 24
-       items after commit f4e672b)
+       items in run 9, after commit f4e672b)
    * - S5
      - Both ring handshake flops copy each other during reset, so a pulse circulates and causes a false
        access.
@@ -210,7 +210,8 @@ in the change worked through it from the requirements and the plan alone.
        fence and 37 to 68 buffers outside it, and 21 to 26 of its nets cross the fence edge. Every PIPE delay
        cell lies in its lane fence. Clock report on run 8's layout with sign-off's parasitics: ``rx_clk0`` to
        ``rx_clk3`` insertion at most 2.270 ns, skew up to 0.536 ns on ``rx_clk2`` (fail). Run 8's lane skew
-       trim took ``rx_clk2`` from 0.507 to 0.339 ns in the flow's own extraction. Final figures: run 9
+       trim took ``rx_clk2`` from 0.507 to 0.339 ns in the flow's own extraction. Clock report of run 9:
+       insertion at most 2.270 ns, skew at most 0.369 ns (pass)
    * - F2
      - The port fences of banks 0, 2 and 3 lie inside the corridors' 30% partial blockage, while their
        multiplexers need 30 to 46% of the fence.

@@ -401,3 +401,11 @@ The ordering rules are model-checked in Murphi before the tracker RTL (``make mo
 messages on one line with two tags, and one of the tracker's grant pipeline cycle by cycle. A SystemVerilog
 reference model of the block at transaction level feeds the testbench's scoreboard. The testbench is written
 from this specification and ``doc/interface.rst``. Its runs are listed in the README.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a9b8855, the last change to ``rtl/``. The first full pass to GDS and the sign-off
+runs on it (runs 6 to 9) called for no further RTL change: every path met after repair, the structure and
+crossing checks passed, and the one gate-level failure came from the bench. From here on an RTL change
+needs a reason from a report, a review or a failing test, and its commit message names it.

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise.
+otherwise. ``signoff.csv`` holds the main figures of run 9; the sign-off command wrote it (``make signoff
+SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +98,13 @@ otherwise.
      - 0 (router)
      - not measured
      - ``008_eco_layout.rst``
+   * - 9
+     - dab2d97
+     - whole sign-off (ECO) from a clean checkout, recorded: SIGNOFF PASS
+     - +0.403
+     - 0.00
+     - +0.031
+     - 241
+     - 0 (router and kit deck)
+     - 2,554,470 (cells)
+     - ``009_whole_signoff.rst``
