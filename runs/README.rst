@@ -104,7 +104,17 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - +0.403
      - 0.00
      - +0.031
-     - 241
+     - 254 (309 after the step's repairs)
      - 0 (router and kit deck)
      - 2,554,470 (cells)
      - ``009_whole_signoff.rst``
+   * - 10
+     - 2889e03
+     - global route only, lower layer adjustments (scratch)
+     - not measured
+     - not measured
+     - not measured
+     - 309 (run 9), 120, 57
+     - not run
+     - not measured
+     - ``010_global_route_overflow.rst``
