@@ -30,5 +30,15 @@ Most of the overflow comes from the step's own repairs: hold buffers placed afte
 it to 600 to 1,000 tracks before the antenna pass reroutes. The tightest area is the same in each
 (216 to 245 um in x, 562 to 590 um in y, at the west end of the centre band's bottom edge, 115% of what
 detailed routing can fill). No setting reached zero, so none was adopted, and the layout of run 9 stands.
-Not tried: detailed routing with the lower adjustments, and placement padding or a partial blockage at the
-tight area, which is the likelier cure.
+
+Run 9's final congestion report places 169 of the 309 tracks in one strip, 0 to 320 um in x and 547 to 590
+um in y. That is the south edge of the lowest lane fence, where it meets the macro band below, and most
+of the overflow is vertical. Of the nets that the report names in that strip, about 430 of 1,500 are
+lane clock nets (leaf and branch nets of ``rx_clkN`` and of the word gates, and the fence entry buffers'
+nets). Next come the lane word registers' nets and the PIPE data inputs. These are the tree buffers that
+the tree builder leaves outside the exclusive lane fence (design review F1). Their nets cross the fence
+edge into the strip between the fence and the macros. Building the lane trees inside their fences, as
+``core_clk``'s fence trees already are, should relieve this strip. The rest of the overflow is spread in
+ones and twos along the band edges and in bank 1's channel.
+
+Not tried: detailed routing with the lower adjustments, and lane trees inside their fences.
