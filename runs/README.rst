@@ -118,3 +118,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - not run
      - not measured
      - ``010_global_route_overflow.rst``
+   * - 11
+     - bb0621c
+     - lane trees in fences, lower adjustments (scratch, to slack)
+     - not measured
+     - not measured
+     - -0.022 fast (shift)
+     - 165, 23 with lower adjustments
+     - 0 (router)
+     - not measured
+     - ``011_lane_trees_in_fences.rst``
