@@ -14,8 +14,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/grt.tcl
 # The stock antenna repair is left out in favour of antenna.tcl, which keeps a margin.
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export GRT_ADJUST_METAL2 ?= 0.3
-export GRT_ADJUST_METAL3 ?= 0.3
+export GRT_ADJUST_METAL2 ?= 0.2
+export GRT_ADJUST_METAL3 ?= 0.2
 
 # Detailed route
 # Fillers go in first. Antennas left after global routing are then cured by the router with

@@ -310,6 +310,63 @@ set names [tree_names [lsearch -all -inline -not -exact $upper $ring]]
 puts "Trees from the tap and lane clocks: [llength $names]"
 clock_tree_synthesis -clk_nets $names {*}$options
 
+# Lane trees into their fences
+# The tree builder places its buffers outside the exclusive lane fences, and their nets crowded the
+# strip between the lowest lane fence and the macros. A clock buffer whose loads, followed through
+# other buffers, all lie in one fence joins that fence, and the legalizer then moves it inside.
+set ::sink_groups {}
+proc sink_groups {inst} {
+  if {[dict exists $::sink_groups $inst]} {
+    return [dict get $::sink_groups $inst]
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach peer [$net getITerms] {
+      set cell [$peer getInst]
+      if {$cell eq $inst || ![$peer isInputSignal]} {
+        continue
+      }
+      if {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]] && [$cell getGroup] eq "NULL"} {
+        foreach group [sink_groups $cell] {
+          dict set groups $group 1
+        }
+      } elseif {[$cell getGroup] ne "NULL"} {
+        dict set groups [[$cell getGroup] getName] 1
+      } else {
+        dict set groups outside 1
+      }
+    }
+  }
+  dict set ::sink_groups $inst [dict keys $groups]
+  return [dict keys $groups]
+}
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock} {
+    continue
+  }
+  set groups [sink_groups $inst]
+  if {[llength $groups] == 1 && [regexp {^lane} [lindex $groups 0]]} {
+    [$block findGroup [lindex $groups 0]] addInst $inst
+    incr joined
+  }
+}
+detailed_placement
+puts "Lane tree buffers into their fences: $joined"
+
 # Other leaf nets into the fences
 # The lane clocks and the trees behind the clock gates still reach into fences from outside. Where
 # a leaf net does, the sinks in that fence get one more buffer, inside it.

@@ -1,12 +1,14 @@
 # Global routing resources, set again ahead of global routing
 # The placer reads the floorplan's adjustments too, so those are kept mild there and only global
 # routing takes the values below. A crowded Metal2 slows detailed routing most, so it keeps room
-# for pin access; the upper layers keep nearly all their tracks. Metal2 and Metal3 come from
-# GRT_ADJUST_METAL2 and GRT_ADJUST_METAL3, so that a change can be judged at global route.
+# for pin access; the upper layers keep nearly all their tracks, the kit platform's 0.05. Metal2 and
+# Metal3 come from GRT_ADJUST_METAL2 and GRT_ADJUST_METAL3, so that a change can be judged at global
+# route. Runs 10 to 12 judged 0.3 and 0.2 on Metal2 and Metal3 and 0.15 and 0.05 above; at 0.2 and
+# 0.05 detailed routing still ended with no violation.
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Clock trunks on the two upper signal layers
 # Nets of the tree that reach no register or macro, the core_clk trunk among them, stay on Metal4
