@@ -107,9 +107,11 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $::um}]
 
 # Buffer chain
 # The first buffer sits just inside the core next to the root, since the port's own driver is weak.
-# Metal5 at double width costs little delay against a buffer at the slow corner, so the segments
-# are up to 1.3 mm long.
-set segment_length 1300.0
+# Metal5 at double width costs little delay against a buffer at the slow corner: in run 9 a segment
+# of 1.0 mm took 0.035 ns, its buffer 0.16 ns. Segments of up to 1.3 mm made a chain of four buffers,
+# and the trunk reached its tap at 0.886 ns at slow against its budget of about 0.8 ns, so segments
+# are now up to 1.4 mm long and the chain has three.
+set segment_length 1400.0
 set length [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
 set segments [expr {int(ceil($length / $segment_length))}]
 set inside [expr {20.0 + $halo}]
