@@ -19,7 +19,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 105.84 -offset 20.79
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The via stacks from the rails up to TopMetal1 took the strap's full width, twelve cuts, on every
+# row, and so closed about ten of the fifteen upright tracks of Metal2 and of Metal4 along each strap.
+# Most gcell edges that global routing left over capacity in run 12's first trial lay on such a
+# column. With four cuts the strap columns still held the tightest edges, so a stack has two cuts at
+# each level, which leaves all but about three tracks of each layer open. A stack carries a few
+# microamperes.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
