@@ -166,6 +166,18 @@ foreach {bank right} [list 0 [[[$block findInst [dict get $banks 1 lo]] getBBox]
   create_blockage -region [list [expr {[$port xMax] / $um}] $y_min [expr {$right / $um - $::halo}] $y_max] -max_density 30
 }
 
+# Bank 1's mouth
+# Bank 1's wires leave its channel and port fence on the AXI side, which has no corridor. Once the
+# rest of the global route had no overflow, its last overflowing edges lay where port 1 meets the
+# channel's east end, with the tightest area 80 to 110 um east of port 1 (run 12). A strip of 120 um
+# beside port 1, over the band's height, is held to the corridors' density.
+set port [lindex [[$block findRegion port1] getBoundaries] 0]
+set lower [[$block findInst [dict get $banks 1 hi]] getBBox]
+set upper [[$block findInst [dict get $banks 1 lo]] getBBox]
+set y_min [expr {max(min([$lower yMin], [$upper yMin]) / $um - $::halo, [$core yMin] / $um)}]
+set y_max [expr {min(max([$lower yMax], [$upper yMax]) / $um + $::halo, [$core yMax] / $um)}]
+create_blockage -region [list [expr {[$port xMax] / $um}] $y_min [expr {[$port xMax] / $um + 120.0}] $y_max] -max_density 30
+
 
 # East edge corridor beside the header and pending stores
 create_blockage -region [list [expr {$::x0 + $width - $edge_corridor}] [expr {$::y0 + $height - $band}] \
