@@ -136,3 +136,16 @@ set launch [get_cells {u_regs.ring_ack_rdata* u_regs.ring_ack_status*}]
 set_max_delay 6.0 -ignore_clock_latency -from $launch -to [get_clocks ring_clk]
 # Register answer, no hold check
 set_false_path -hold -from $launch -to [get_clocks ring_clk]
+
+# Scan inputs in the layout flow
+# With the test ports open, the scan inputs carry no input delay in this mode, so the shift mode's
+# hold check from each scan input to the first flop of its chain went unrepaired (run 11: -0.022 ns at
+# fast from scan_in[0]). The layout flow gives them the shift mode's earliest arrival, against the
+# chain's clock, so that hold repair covers them; no setup is checked on them here.
+if {[info exists ::env(SCAN_PORTS_FREE)]} {
+  foreach {first last clock} {0 7 core_clk 8 8 rx_clk0 9 9 rx_clk1 10 10 rx_clk2 11 11 rx_clk3 12 12 ring_clk} {
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
+    }
+  }
+}
