@@ -28,3 +28,5 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # before the ECO delays the gate's clock; the limit is 0.5 and sign-off's extraction read up to 0.03
 # more than the flow's own.
 export SKEW_TRIM ?= 0.38
+# Setup margin of the ECO's repair in ns, for the gap between its extraction and sign-off's
+export ECO_SETUP_MARGIN ?= 0.1

@@ -61,8 +61,10 @@ report_tns
 # State before the edits
 # Each instance's master and place, and each net's pins, tell afterwards what the edits touched.
 set masters {}
+set groups_before {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set groups_before [$inst getName] [$inst getGroup]
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
@@ -155,16 +157,21 @@ puts "Skew trim: $trimmed buffers"
 # Repair
 # Slew and capacitance first, with a margin because sign-off reads its own extraction: the first
 # whole sign-off run found the SRAM mask pins of bank 0 at 0.67 ns against 0.595 and two long nets
-# over 300 fF. Then setup, then hold with the flow's margin. Ends that hold repair leaves get delay
-# cells from the list in ECO_BUFFERS, one line each: the cell, then the load pins that it is to drive.
+# over 300 fF. Then setup with a margin of ECO_SETUP_MARGIN ns, since sign-off read a path from bank
+# 2's read data 0.056 ns short that this step had left at zero (run 12), then hold with the flow's
+# margin. Ends that hold repair leaves get delay cells from the list in ECO_BUFFERS, one line each:
+# the cell, then the load pins that it is to drive.
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold repair strings small buffers in front of the SRAM data pins, and on routed wires their slew
-# reached 1.9 ns at slow, so design repair runs once more and hold repair after it.
+# reached 1.9 ns at slow, so design repair runs once more and hold repair after it. The second hold
+# repair can again leave an SRAM input over its slew limit (run 11: bank 1 data pins at 0.68 ns
+# against 0.595), so design repair has the last word.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin 15 -cap_margin 10
 if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
   set list [open $::env(ECO_BUFFERS)]
   set count 0
@@ -180,6 +187,21 @@ if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
   close $list
   puts "Hand-placed buffers: $count"
 }
+
+# New cells into the fences
+# Repair puts its new cells in no group, and the legalizer would push those inside an exclusive
+# fence out of it, up to 200 um away across the macros. They join the fence of their neighbours as
+# in the global-route step. Cells that were there before the ECO keep the group they had.
+source $::env(DESIGN_FLOW_DIR)/fence_buffers.tcl
+set regrouped 0
+foreach inst [$block getInsts] {
+  if {[dict exists $groups_before [$inst getName]] && [$inst getGroup] ne "NULL"
+      && [dict get $groups_before [$inst getName]] eq "NULL"} {
+    [$inst getGroup] removeInst $inst
+    incr regrouped
+  }
+}
+puts "Fence buffers: $regrouped cells from before the ECO left in no group"
 
 # Legal places for new and resized cells only
 set unchanged {}
