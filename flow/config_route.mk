@@ -30,3 +30,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKEW_TRIM ?= 0.38
 # Setup margin of the ECO's repair in ns, for the gap between its extraction and sign-off's
 export ECO_SETUP_MARGIN ?= 0.1
+# Largest clock pin slew in ns at slow that the ECO leaves: sign-off's limit is 150 ps at the
+# typical corner, which run 12's clock pins showed to be 1.6 to 1.7 times less than at slow.
+export CLOCK_SLEW_SLOW ?= 0.22

@@ -154,6 +154,43 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "Skew trim: $trimmed buffers"
 
+# Clock slew
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, about 0.24 ns at slow. In
+# run 12 a leaf buffer of the tree (sg13g2_buf_1) stood 260 um from its only register, whose clock
+# slew was 0.41 ns at slow and 0.24 ns at typical, while every other clock pin stayed below 0.17 ns
+# at slow. A clock buffer that leaves a register or macro clock pin over CLOCK_SLEW_SLOW ns at slow
+# is sized up one step at a time, for up to three rounds; trunk and other fixed buffers are named.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sized 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::env(CLOCK_SLEW_SLOW)} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $cell] [list $slew [get_full_name $pin]]
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name worst} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
+    if {[$inst isDoNotTouch] || $master ni $sizes || $next eq ""} {
+      puts [format "Clock slew: %s (%s) leaves %s at %.3f ns and is not sized" $name $master {*}[lreverse $worst]]
+      continue
+    }
+    replace_cell $name $next
+    puts [format "Clock slew: %s %s to %s, %s was at %.3f ns" $name $master $next {*}[lreverse $worst]]
+    incr sized
+  }
+}
+puts "Clock slew: $sized buffers sized up"
+
 # Repair
 # Slew and capacitance first, with a margin because sign-off reads its own extraction: the first
 # whole sign-off run found the SRAM mask pins of bank 0 at 0.67 ns against 0.595 and two long nets
@@ -161,6 +198,17 @@ puts "Skew trim: $trimmed buffers"
 # 2's read data 0.056 ns short that this step had left at zero (run 12), then hold with the flow's
 # margin. Ends that hold repair leaves get delay cells from the list in ECO_BUFFERS, one line each:
 # the cell, then the load pins that it is to drive.
+# The nets between the ports and their buffers are kept from repair, as in the tree and global-route
+# steps, and released again for the antenna repair below.
+proc keep_port_nets {keep} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      $net setDoNotTouch $keep
+    }
+  }
+}
+keep_port_nets 1
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -255,6 +303,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
 
 # Antennas on the new wires, twice at most
+keep_port_nets 0
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp
   detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
