@@ -128,3 +128,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router)
      - not measured
      - ``011_lane_trees_in_fences.rst``
+   * - 12
+     - 4162236
+     - trials 1 to 9 (scratch), trial 9 to the ECO and five sign-off checks
+     - +0.363 (trial 9, sign-off)
+     - 0.00
+     - +0.060 (trial 9, sign-off)
+     - 1 (trials 5, 8 and 9)
+     - 0 (router)
+     - not measured
+     - ``012_overflow_to_one_track.rst``
