@@ -69,11 +69,25 @@ signoff:
 	signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
+# The clock and Gray bus reports read sign-off's parasitics (OWN_SPEF=signoff). While sign-off's
+# parasitics check is pending with a 'tool:' reason (run 13: a net left in two parts, which the
+# reports refuse), they read the flow's own extraction of the ECO layout, scaled to the corners as at
+# sign-off.
+OWN_SPEF ?= flow
+ifeq ($(OWN_SPEF),flow)
+  OWN_SPEF_SLOW := $(ECO_LAYOUT)/after_slow.spef
+  OWN_SPEF_FAST := $(ECO_LAYOUT)/after_fast.spef
+else
+  OWN_SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+  OWN_SPEF_FAST := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+endif
+
 own-checks:
-	LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def LAYOUT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  LAYOUT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWER) -exit -no_init scripts/clock_report.tcl
-	LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def LAYOUT_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  LAYOUT_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWER) -exit -no_init scripts/gray_bus_report.tcl
+	LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def LAYOUT_SPEF_SLOW=$(OWN_SPEF_SLOW) \
+	  LAYOUT_SPEF_FAST=$(OWN_SPEF_FAST) $(VIEWER) -exit -no_init scripts/clock_report.tcl
+	LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def LAYOUT_SPEF_SLOW=$(OWN_SPEF_SLOW) \
+	  LAYOUT_SPEF_FAST=$(OWN_SPEF_FAST) $(VIEWER) -exit -no_init scripts/gray_bus_report.tcl
+	python3 scripts/spef_connect.py $(ECO_LAYOUT)/typ_after.spef
 	tools/xcheck.sh
 	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v
 
