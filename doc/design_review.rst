@@ -204,14 +204,16 @@ in the change worked through it from the requirements and the plan alone.
        builds a ``core_clk`` tree of member buffers in every fence, so one ``core_clk`` wire enters each,
        and drives each bank's SRAM clock pins from buffers in its channel. A leaf net that still reaches
        into a fence from outside ends on one entry buffer inside it. ``flow/fence_buffers.tcl`` adds
-       every buffer, delay and tie cell that serves one fence to it. Open: part of each ``rx_clkN`` tree
-       stays outside its lane fence, and its nets cross the fence edge.
+       every buffer, delay and tie cell that serves one fence to it. The tree step also adds each lane
+       clock buffer whose loads all lie in one lane fence to that fence (commit bcc0d3f).
      - run 8's ECO layout: of each ``rx_clkN`` tree, 276 to 314 buffers and all 16 clock gates lie in the lane
        fence and 37 to 68 buffers outside it, and 21 to 26 of its nets cross the fence edge. Every PIPE delay
        cell lies in its lane fence. Clock report on run 8's layout with sign-off's parasitics: ``rx_clk0`` to
        ``rx_clk3`` insertion at most 2.270 ns, skew up to 0.536 ns on ``rx_clk2`` (fail). Run 8's lane skew
        trim took ``rx_clk2`` from 0.507 to 0.339 ns in the flow's own extraction. Clock report of run 9:
-       insertion at most 2.270 ns, skew at most 0.369 ns (pass)
+       insertion at most 2.270 ns, skew at most 0.369 ns (pass). Run 12, trial 5: every cell of each lane
+       tree in its lane fence (168 to 258 a lane), none outside. Run 13: ``rx_clkN`` insertion at most
+       1.930 ns, skew at most 0.282 ns at slow (flow's extraction)
    * - F2
      - The port fences of banks 0, 2 and 3 lie inside the corridors' 30% partial blockage, while their
        multiplexers need 30 to 46% of the fence.
@@ -226,7 +228,7 @@ in the change worked through it from the requirements and the plan alone.
      - low
      - In the plan (Floorplan). The band came out below the core's density, not above it, at 55.2%
        placed against 58.8% for the core and 60.9% against 62.4% after the ECO, because the macro bands
-       hold 0.49 mm2 of the placed cells. We counted standard cells whose centre lies in the band, fill
+       hold 0.49 mm2 of the placed cells. The count takes standard cells whose centre lies in the band, fill
        excluded, over the band less the macro halos that reach into it.
      - run 8's placed database and ECO layout. Run 3: overflow 52. Run 8: overflow 241, no router
        violation

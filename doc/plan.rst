@@ -218,7 +218,7 @@ corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast, in both modes.
 
 The farthest ``core_clk`` sinks, the AXI flops and header macros in the north-east, lie about 4.7 mm of
 Manhattan distance from the root. About 15,000 sinks at the kit's fanout limit of 8 need five levels below
-each tap (8 to the fifth is 32,768), so we budget 0.8 ns for the trunk and 1.9 ns for the local tree, which
+each tap (8 to the fifth is 32,768), so the budget is 0.8 ns for the trunk and 1.9 ns for the local tree, which
 leaves 0.3 ns under the 3.0 ns limit. PIPE data changes 1.0 ns after ``rx_clkN`` at the pin, so the lane trees
 are kept short (about 1 ns) and the lane inputs get hold delay where the fast corner asks for it.
 
@@ -232,8 +232,8 @@ clocked them up to 0.4 ns early, which pushed the skew over its limit; each of t
 three small buffers until it is no earlier than the earliest register. Repair and hold buffers join the fence
 of their source and loads at every stage, so that the hold chains at the SRAM inputs stay in the channels.
 The buffers of a lane clock's tree join its lane fence in the same way where they serve only that lane. In
-run 8's ECO layout 37 to 68 buffers of each lane tree remain outside the fence, and 21 to 26 of its nets
-cross the fence edge.
+run 8's ECO layout 37 to 68 buffers of each lane tree remained outside the fence; since the tree step adds
+every lane clock buffer whose loads lie in one fence to it, none does (run 12).
 
 Crossings
 ---------
@@ -261,9 +261,9 @@ The minimum length of each reset is the longest chain it must clear:
 - ``core_rst_n``: 3 ``core_clk`` cycles to reach ``core_srst_n``, then one cycle clears every core register.
   While the core is in reset the register file closes an open ring request as busy through the acknowledge
   toggle, which needs the request's two-flop synchronizer on ``core_clk`` to settle (3 cycles). The lanes'
-  write sides need one cycle. We state 16 ``core_clk`` cycles, which covers these chains twice over.
+  write sides need one cycle. The stated figure is 16 ``core_clk`` cycles, which covers these chains twice over.
 - ``rx_rst_nN``: every write-side flop of the lane resets asynchronously, and the restart handshake then
-  holds the write side on its own, so one ``rx_clkN`` cycle suffices. We state 16 ``rx_clkN`` cycles, so that
+  holds the write side on its own, so one ``rx_clkN`` cycle suffices. The stated figure is 16 ``rx_clkN`` cycles, so that
   the link partner's reset pulse of any PHY serves.
 - ``ring_rst_n``: 3 ``ring_clk`` cycles to clear the node, and the core side must see it through two flops on
   ``core_clk``; 16 ``ring_clk`` cycles cover both.
@@ -284,7 +284,7 @@ Floorplan
 The core is sized so that cells and macros fill 62% of it, as a 1.5:1 rectangle with its long edges north and
 south. The specification's 1.8 mm2 of cells leaves out the flops that the plan fixes, so the outline is
 computed from the synthesized netlist whenever it changes. Its cells come to 2.11 mm2, with each of its
-23,016 flops counted at the area of its scan twin and the synthesis buffers left out, and we add a fifth for
+23,016 flops counted at the area of its scan twin and the synthesis buffers left out, and a fifth is added for
 the tree, the repair and the rebuilt buffers. With 1.68 mm2 of macros that is 4.21 mm2, a core of 6.79 mm2,
 or 3,192.48 x 2,128.14 um. Run 8's layout holds 2.31 mm2 of cells after placement (58.8% of the core with the
 macros) and 2.55 mm2 after the ECO (62.4%).

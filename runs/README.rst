@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 9; the sign-off command wrote it (``make signoff
+otherwise. ``signoff.csv`` holds the main figures of run 13; the sign-off command wrote it (``make signoff
 SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -138,3 +138,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router)
      - not measured
      - ``012_overflow_to_one_track.rst``
+   * - 13
+     - 4162236
+     - whole sign-off (ECO layout)
+     - +0.363
+     - 0.00
+     - +0.060 fast (shift)
+     - 1
+     - 0 (router and kit deck)
+     - 2,526,080 (cells)
+     - ``013_whole_signoff.rst``
