@@ -34,8 +34,10 @@ Excerpts
    drc     ran 862 KLayout rules, no marker; lvs 327731 instances, 137216 nets, 771 ports compared, no fault
    coverage lines 98.199 % (at least 90), check passed; mutants 27 of 30 (90 %), control 16 of 20 (80 %)
 
-Global routing left 1 track over the adjusted capacity on 1 gcell edge (``GRT-9010``, with free tracks), at
-the south-west corner of bank 1's high macro; detailed routing ended with no violation.
+Global routing left 1 track over the adjusted capacity on 1 gcell edge (``GRT-9010``, with free tracks), in
+port 0's fence just below its north end, (813.6, 1778.4) to (820.8, 1785.6) um, by the run's
+``congestion_final.rpt`` (this record first named bank 1's high macro, the place of trial 5 in run 12);
+detailed routing ended with no violation.
 
 The parasitics failure
 ----------------------

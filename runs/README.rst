@@ -148,3 +148,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,526,080 (cells)
      - ``013_whole_signoff.rst``
+   * - 14
+     - 13787a0
+     - trials A to G (scratch), floorplan to global route
+     - not measured
+     - not measured
+     - not measured
+     - 1 to 7 (none 0)
+     - not run
+     - not measured
+     - ``014_overflow_floor.rst``

@@ -1,0 +1,112 @@
+Global-route overflow: trials on the last tracks
+================================================
+
+Run 13 left 1 track over the adjusted capacity on one gcell edge when detailed routing began. The trials
+below took run 13's synthesis (a clean clone of commit 4162236, the same flow as commit 13787a0) through
+the floorplan, placement, trees and the global-route step in scratch folders, with one change each, and
+compared what the step's last full route leaves (``GRT-9010`` in ``5_1_grt.log`` and
+``congestion_final.rpt``). Placement ran at 4 threads and the tree and routing steps at 8, as in ``make``.
+None of the changes is committed; the floorplan, the flow and the layout are those of run 13.
+
+The router's own routability check (``check_routability``, on each trial's ``5_1_grt.odb`` at the committed
+adjustments of 0.2 on Metal2 and Metal3 and 0.05 above) was read beside the count. It reports the tightest
+window of 4 by 4 gcells, as a share of what detailed routing fills with ease, and the sum of the tracks
+that windows above 115% ask for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against run 13
+     - First route
+     - Last route (tracks on edges)
+     - Where the last route overflows
+     - Tightest window, tracks over 115%
+   * - run 13
+     - none (committed)
+     - 3 on 3
+     - 1 on 1
+     - port 0's fence, just below its north end (813.6, 1778.4) um, upright
+     - 117% at port 0's north end, 70
+   * - A
+     - port fences sized for 35% instead of 50% (53 to 57 um wide, from 40)
+     - 1 on 1
+     - 1 on 1
+     - below bank 1's inner macro, south-west corner (1036.8, 1576.8)
+     - 118% at lane 3's south-west corner (259.2, 561.6), 105
+   * - B
+     - port fences for 30% (62 to 66 um)
+     - 2 on 2
+     - 4 on 4
+     - bank 1's channel, east end (two); bank 3's inner macro, north-west corner, a gcell with 2 tracks;
+       port 1's north end
+     - 117% at port 2's south end, 82
+   * - D
+     - each macro not flush with the core's edge moved by up to 3.6 um, so that its pin edge lies 0.8 um
+       into a gcell of 7.2 um
+     - 1 on 1
+     - 2 on 2
+     - bank 2's inner macro, north-west corner (302.4, 547.2); port 1
+     - 118% at port 1's north end, 64
+   * - E
+     - D and A together
+     - 6 on 6
+     - 7 on 7
+     - inner macro corners of banks 1, 2 and 3; port 1
+     - 118% at lane 3's south-west corner, 93
+   * - F
+     - E, and the south-west pocket beside bank 2 held to 30% density
+     - 2 on 2
+     - 4 on 3
+     - bank 2's inner macro, north-east corner; bank 3's, north-west corner; bank 1's, south-west corner
+     - 118% at port 2's north-west corner, 64
+   * - G
+     - A, and the south-west pocket at 30%
+     - 1 on 1
+     - 3 on 3
+     - bank 3's channel; bank 1's inner macro, south-west corner; port 1
+     - 117% at port 2's north-west corner, 73
+   * - C
+     - run 13's trees, global routing at 0.15 on Metal2 and Metal3 (from 0.2)
+     - 2 on 2
+     - 1 on 1
+     - bank 3's inner macro, north-west corner, a gcell with 2 tracks
+     - 118% at port 0's north end, 87
+   * - A2
+     - A's trees at 0.15 on Metal2 and Metal3
+     - 0
+     - 2 on 2
+     - lane 3's fence above bank 2's inner macro; port 1; bank 3's inner macro, north-west corner
+     - 118% at lane 3's south-west corner, 108
+   * - D2
+     - D's trees at 0.15 on Metal2 and Metal3
+     - 1 on 1
+     - 2 on 1
+     - bank 2's inner macro, north-west corner
+     - 118% at lane 3's south-west corner, 68
+
+What the trials showed
+----------------------
+
+- Every trial ended with 1 to 7 tracks over the adjusted capacity, each with free tracks. The places move
+  with each change among about ten spots, all at the corners of the inner macros where the centre band
+  meets a corridor, at the north or south ends of the port fences, and at lane 3's south-west corner.
+  Relieving one (the port fences in A, the pocket in F and G) moved the tightest window to another at the
+  same 117 to 118%.
+- The routability check found that the design will route in every trial, with about 1% of the die above
+  100% of what detailed routing fills with ease; the tracks over 115% ranged from 64 to 108 with no
+  trend that the changes explain. Run 13's own layout, with its one track, routed in detail with no
+  violation after five passes (1,850 violations in the first).
+- The router's last route is not bounded by its rounds: on D's database, a full route with 100 rounds and
+  early ending off stopped at its 20th extra round with 1 track, as with the flow's 30.
+- The nets over D's two last edges are not held by timing: their drivers have 1.75 ns or more of setup
+  slack at slow, by the global-route estimate.
+- In two of the last routes (D, and one edge of E) the edge's usage equals its capacity summed over
+  layers, and one layer is one track over: a matter of layer assignment, which detailed routing settles.
+
+No change was adopted, since none removed the overflow and none lowered the routability figures beyond
+the spread between trials. The overflow left for detailed routing stays open (1 track in run 13).
+
+The record of run 13 placed its overflowing edge at bank 1's inner macro; the run's
+``congestion_final.rpt`` puts it in port 0's fence, at (813.6, 1778.4) to (820.8, 1785.6) um. That record
+now says so.
