@@ -66,6 +66,21 @@ that windows above 115% ask for.
      - 3 on 3
      - bank 3's channel; bank 1's inner macro, south-west corner; port 1
      - 117% at port 2's north-west corner, 73
+   * - H
+     - D, and banks 1 to 3 moved east by up to 2.9 um, so that both side edges of each leave 3 to 4 um of
+       their gcells free (in run 13 they left slivers of 0.5 to 1 um, columns of gcells with one or two
+       upright tracks beside the macro)
+     - 3 on 3
+     - 3 on 3
+     - bank 2's inner macro, north-west corner; port 1 (two, one of them a layer over with the edge 4
+       tracks under its capacity)
+     - not run
+   * - I
+     - the side edges of H alone, without D
+     - 5 on 5
+     - 6 on 5
+     - bank 2's inner macro, both top corners (gcells with 11 and 13 tracks), lane 3's south edge, port 1
+     - not run
    * - C
      - run 13's trees, global routing at 0.15 on Metal2 and Metal3 (from 0.2)
      - 2 on 2
@@ -97,6 +112,9 @@ What the trials showed
   100% of what detailed routing fills with ease; the tracks over 115% ranged from 64 to 108 with no
   trend that the changes explain. Run 13's own layout, with its one track, routed in detail with no
   violation after five passes (1,850 violations in the first).
+- Most of the last edges lie beside a macro's side or top edge where it covers part of a gcell. Moving
+  the macros so that no edge leaves a thin sliver (D, H, I) moved the overflow to other such corners and
+  to port 1, and did not remove it.
 - The router's last route is not bounded by its rounds: on D's database, a full route with 100 rounds and
   early ending off stopped at its 20th extra round with 1 track, as with the flow's 30.
 - The nets over D's two last edges are not held by timing: their drivers have 1.75 ns or more of setup

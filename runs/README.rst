@@ -150,7 +150,7 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - ``013_whole_signoff.rst``
    * - 14
      - 13787a0
-     - trials A to G (scratch), floorplan to global route
+     - trials A to I (scratch), floorplan to global route
      - not measured
      - not measured
      - not measured
