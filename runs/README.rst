@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 13; the sign-off command wrote it (``make signoff
+otherwise. ``signoff.csv`` holds the main figures of runs 13 and 15 (the same); the sign-off command wrote it (``make signoff
 SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -158,3 +158,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - not run
      - not measured
      - ``014_overflow_floor.rst``
+   * - 15
+     - 13787a0
+     - whole sign-off (ECO layout), SIGNOFF OPEN
+     - +0.363
+     - 0.00
+     - +0.060 fast (shift)
+     - 1
+     - 0 (router and kit deck)
+     - 2,526,080 (cells)
+     - ``015_whole_signoff_open.rst``
