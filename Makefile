@@ -89,7 +89,7 @@ own-checks:
 	  LAYOUT_SPEF_FAST=$(OWN_SPEF_FAST) $(VIEWER) -exit -no_init scripts/gray_bus_report.tcl
 	python3 scripts/spef_connect.py $(ECO_LAYOUT)/typ_after.spef
 	tools/xcheck.sh
-	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v
+	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt
 
 # Murphi models of the ordering rules, outside CI
 MODEL_DIR := build/model

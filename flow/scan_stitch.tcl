@@ -61,6 +61,8 @@ proc serpentine {units band_height} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# The chain file lists each chain's flops from scan input to scan output, for the scan shift check.
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set stitched 0
 dict for {clock numbers} $chains {
   # Flops of this clock, grouped into units of followers
@@ -134,10 +136,13 @@ dict for {clock numbers} $chains {
       set previous [[$inst findITerm Q] getNet]
     }
     $sink connect $previous
+    puts $chain_file "$chain $clock [join [lmap inst $order { string map {\\ {}} [$inst getName] }]]"
     puts [format "Chain %2d on %s: %d flops" $chain $clock [llength $order]]
     incr stitched [llength $order]
   }
 }
+
+close $chain_file
 
 if {$stitched != [dict size $flops]} {
   error "Stitched $stitched of [dict size $flops] scan flops; the rest have no clock of the chains"

@@ -4,13 +4,13 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-if [ $# -lt 1 ] || [ ! -r "$1" ]; then
-  echo "usage: $0 STITCHED_NETLIST.v (a readable netlist is needed)"
+if [ $# -lt 2 ] || [ ! -r "$1" ] || [ ! -r "$2" ]; then
+  echo "usage: $0 STITCHED_NETLIST.v SCAN_CHAINS.txt (a readable netlist and the flow's chain file are needed)"
   echo "scan shift: 0 passed, 1 failed"
   exit 1
 fi
 netlist=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
-chain_file=${SCAN_CHAIN_FILE:-$root/build/flow/results/scan_chains.txt}
+chain_file=$2
 out=${SCAN_DIR:-$root/build/scan_shift}
 mkdir -p "$out"
 
@@ -29,16 +29,11 @@ fail() {
 yosys -q -p "read_liberty -ignore_miss_func $cells; write_verilog -noattr $out/cells.v" >"$out/cells.log" 2>&1 ||
   fail "cell models not written, see $out/cells.log"
 
-# Chains traced in the netlist, and held to the flow's chain file where there is one
-set -- "$netlist"
+# Chains traced in the netlist and held to the flow's chain file
+set -- "$netlist" --chain-file "$chain_file"
 for lib in $cells $memories; do
   set -- "$@" --liberty "$lib"
 done
-if [ -r "$chain_file" ]; then
-  set -- "$@" --chain-file "$chain_file"
-else
-  echo "note: no chain file at $chain_file, so the lengths come from the netlist alone"
-fi
 python3 "$here/trace_chains.py" "$@" >"$out/chains.txt" || {
   cat "$out/chains.txt"
   fail "scan chains not traced"

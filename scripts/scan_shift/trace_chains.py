@@ -69,7 +69,7 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--chains', type=int, default=13)
-    parser.add_argument('--chain-file')
+    parser.add_argument('--chain-file', required=True)
     args = parser.parse_args()
 
     directions = read_directions(args.liberty)
@@ -163,21 +163,20 @@ def main():
             failures += 1
         found.append((chain, len(flops), flops))
 
-    # Chain file of the flow, where there is one
-    if args.chain_file:
-        listed = {}
-        with open(args.chain_file) as stream:
-            for line in stream:
-                words = line.split()
-                if words:
-                    listed[int(words[0])] = [net_name(word) for word in words[2:]]
-        for chain, length, flops in found:
-            if chain not in listed:
-                print(f'chain {chain}: not in {args.chain_file}')
-                failures += 1
-            elif length is not None and listed[chain] != flops:
-                print(f'chain {chain}: the netlist has {length} flops, the chain file {len(listed[chain])}, or another order')
-                failures += 1
+    # Chain file of the flow
+    listed = {}
+    with open(args.chain_file) as stream:
+        for line in stream:
+            words = line.split()
+            if words:
+                listed[int(words[0])] = [net_name(word) for word in words[2:]]
+    for chain, length, flops in found:
+        if chain not in listed:
+            print(f'chain {chain}: not in {args.chain_file}')
+            failures += 1
+        elif length is not None and listed[chain] != flops:
+            print(f'chain {chain}: the netlist has {length} flops, the chain file {len(listed[chain])}, or another order')
+            failures += 1
 
     for chain, length, flops in found:
         print(f'CHAIN {chain} {length if length is not None else "broken"}')
