@@ -100,6 +100,23 @@ that windows above 115% ask for.
      - bank 2's inner macro, north-west corner
      - 118% at lane 3's south-west corner, 68
 
+   * - J
+     - the via stacks from the Metal1 rails to the TopMetal1 straps with one cut at each level instead of
+       two (the grid step adds Metal2, Metal3 and Metal4 patches for the minimum area)
+     - 3 on 3
+     - 5 on 5
+     - lane 3's south edge beside bank 2's inner macro, (302.4, 554.4) um; bank 2's inner macro, east
+       corners, two of them gcells with 2 tracks; bank 1's inner macro, south-west corner (two)
+     - 118% at lane 3's south-west corner, 87
+
+Trial J followed from run 13's last edge, which lies on a TopMetal1 strap column (the strap at x = 817.5
+um runs through the gcell from 813.6 to 820.8 um). Along such a column a via stack stands on every second
+row, and with two cuts at each level each stack closes three upright tracks of Metal2 and three of Metal4
+(by the stack's geometry and the spacing rules), about five of the router's adjusted tracks on such an
+edge. Run 13's last edge had 20. One cut closes one track of each layer. The routing
+resources grew by 1.2% on Metal2 and 1.0% on Metal4, but the last route moved to the macro corners and
+grew from 1 track to 5, so the grid keeps its two-cut stacks.
+
 What the trials showed
 ----------------------
 
