@@ -117,6 +117,12 @@ edge. Run 13's last edge had 20. One cut closes one track of each layer. The rou
 resources grew by 1.2% on Metal2 and 1.0% on Metal4, but the last route moved to the macro corners and
 grew from 1 track to 5, so the grid keeps its two-cut stacks.
 
+A last scratch script read run 13's global-route database, routed it again in full (2 edges over, at the
+north end of port 1's fence and at the north-west corner of bank 3's inner macro), then cut 15% more capacity on the upright or level layers around
+each edge over and routed again, six rounds in all. The overflow spread to the neighbouring gcells, 2, 13,
+59, 111, 177, 290 and 391 edges (932 tracks), nearly all within 150 um of those two places, so the
+area around the last edges is full and a reserve there only moves the wires next door.
+
 What the trials showed
 ----------------------
 
