@@ -150,7 +150,7 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - ``013_whole_signoff.rst``
    * - 14
      - 13787a0
-     - trials A to I (scratch), floorplan to global route
+     - trials A to J (scratch), floorplan to global route
      - not measured
      - not measured
      - not measured
@@ -168,3 +168,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,526,080 (cells)
      - ``015_whole_signoff_open.rst``
+   * - 16
+     - 79e0491
+     - whole sign-off (ECO layout), SIGNOFF OPEN; chain file, slip test
+     - +0.363
+     - 0.00
+     - +0.060 fast (shift)
+     - 1
+     - 0 (router and kit deck)
+     - 2,526,080 (cells)
+     - ``016_whole_signoff_chains.rst``
