@@ -123,6 +123,68 @@ each edge over and routed again, six rounds in all. The overflow spread to the n
 59, 111, 177, 290 and 391 edges (932 tracks), nearly all within 150 um of those two places, so the
 area around the last edges is full and a reserve there only moves the wires next door.
 
+Trial K and the placer's draws
+------------------------------
+
+The placer's own routing estimate at the end of run 13's global placement (``3_3_place_gp.log``) put the top
+5% of gcells at 1.28 times its target on the upright layers and 1.09 on the level ones, so the placer does
+not reach the demand that it aims at. The layout tool's manual gives a target ratio of routing demand to
+capacity of 1.0 for the placer's swelling of cells, and 0.9 for a block under a sign-off aim. Trial K gave
+the placer 0.9 (``GLOBAL_PLACEMENT_ARGS=-routability_target_rc_metric 0.9``), so that the repairs and trees
+after placement would find about a tenth of the capacity free. The same manual says that the placer's seed
+moves results and that settings are to be compared over several draws, so the committed settings and trial K
+each ran with the placer's seeds 1 (the default), 2 and 3 (``-random_seed``), from the same synthesis in
+scratch folders of commit 31e8957, through the global-route step as ``make grt`` runs it. Seed 1 of the
+committed settings is run 13 itself (runs 15 and 16 rebuilt it byte for byte).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Seed
+     - First route (tracks on edges)
+     - Last route
+     - Where the last route overflows
+   * - committed
+     - 1 (run 13)
+     - 3 on 3
+     - 1 on 1
+     - port 0's fence, north end
+   * - committed
+     - 2
+     - 3 on 3
+     - 3 on 3
+     - bank 2's inner macro, north-west corner; near port 1's north end (two)
+   * - committed
+     - 3
+     - 13 on 13
+     - 12 on 12
+     - the inner macro corners of banks 1, 2 and 3 that face the centre band, among them gcells of 2
+       tracks at bank 1's south-west and bank 3's north-west corners; port 2's north end
+   * - K
+     - 1
+     - 2 on 2
+     - 3 on 3
+     - bank 1's inner macro, south-west corner; bank 3's, north-west corner (a gcell of 2 tracks);
+       port 1's north end
+   * - K
+     - 2
+     - 9 on 9
+     - 9 on 9
+     - inner macro corners of banks 1 and 2; port 1's and port 2's north ends
+   * - K
+     - 3
+     - 6 on 6
+     - 2 on 2
+     - bank 1's inner macro, south-west corner; bank 3's, north-west corner (a gcell of 2 tracks)
+
+The draw moves the last route from 1 to 12 tracks with the committed settings, far more than trial K's
+change, which left 2 to 9; K was not adopted. The seeds were drawn to judge the setting only, and the flow
+keeps the placer's default seed: a seed picked for its count would mend no cause. Over these six draws
+and trials A to J the last edges fall in two families: the corners of the inner macros that face the centre
+band, where a corridor's wires turn along the macro's wall (the gcells at bank 1's south-west and bank 3's
+north-west corners lie 0.96 um beside the macro and hold 2 tracks), and the ends of the port fences.
+
 What the trials showed
 ----------------------
 
@@ -144,9 +206,12 @@ What the trials showed
   slack at slow, by the global-route estimate.
 - In two of the last routes (D, and one edge of E) the edge's usage equals its capacity summed over
   layers, and one layer is one track over: a matter of layer assignment, which detailed routing settles.
+- The placer's seed alone moves the last route from 1 to 12 tracks with the committed settings (trial K's
+  table), so the differences between trials A to K lie within the spread of the draws; run 13's one track
+  is the lowest of its three draws.
 
-No change was adopted, since none removed the overflow and none lowered the routability figures beyond
-the spread between trials. The overflow left for detailed routing stays open (1 track in run 13).
+No change was adopted, since none removed the overflow and none lowered the routability figures or the
+count beyond the spread between trials and between draws. The overflow left for detailed routing stays open (1 track in run 13).
 
 The record of run 13 placed its overflowing edge at bank 1's inner macro; the run's
 ``congestion_final.rpt`` puts it in port 0's fence, at (813.6, 1778.4) to (820.8, 1785.6) um. That record

@@ -149,12 +149,12 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 2,526,080 (cells)
      - ``013_whole_signoff.rst``
    * - 14
-     - 13787a0
-     - trials A to J (scratch), floorplan to global route
+     - 13787a0, 31e8957
+     - trials A to K and three placer draws (scratch), floorplan to global route
      - not measured
      - not measured
      - not measured
-     - 1 to 7 (none 0)
+     - 1 to 12 (none 0)
      - not run
      - not measured
      - ``014_overflow_floor.rst``
