@@ -123,67 +123,71 @@ each edge over and routed again, six rounds in all. The overflow spread to the n
 59, 111, 177, 290 and 391 edges (932 tracks), nearly all within 150 um of those two places, so the
 area around the last edges is full and a reserve there only moves the wires next door.
 
-Trial K and the placer's draws
-------------------------------
+Trials K to M and the placer's draws
+------------------------------------
 
 The placer's own routing estimate at the end of run 13's global placement (``3_3_place_gp.log``) put the top
 5% of gcells at 1.28 times its target on the upright layers and 1.09 on the level ones, so the placer does
 not reach the demand that it aims at. The layout tool's manual gives a target ratio of routing demand to
 capacity of 1.0 for the placer's swelling of cells, and 0.9 for a block under a sign-off aim. Trial K gave
-the placer 0.9 (``GLOBAL_PLACEMENT_ARGS=-routability_target_rc_metric 0.9``), so that the repairs and trees
-after placement would find about a tenth of the capacity free. The same manual says that the placer's seed
-moves results and that settings are to be compared over several draws, so the committed settings and trial K
-each ran with the placer's seeds 1 (the default), 2 and 3 (``-random_seed``), from the same synthesis in
-scratch folders of commit 31e8957, through the global-route step as ``make grt`` runs it. Seed 1 of the
-committed settings is run 13 itself (runs 15 and 16 rebuilt it byte for byte).
+the placer 0.9 (``-routability_target_rc_metric 0.9``), so that the repairs and trees after placement would
+find about a tenth of the capacity free. Trial L moved the placer's target density from 0.65 to 0.60 and to
+0.70, to see whether local crowding or wire length drives the last edges. Trial M held cells to 30% in a box
+of 48 by 82 um in the band beyond each inner macro corner where a corridor opens into the centre band
+(six corners; the two at the core's west edge or inside a lane fence were left out), since most last edges of trials A to J lay there.
 
-.. list-table::
+The same manual says that the placer's seed moves results and that settings are to be compared over
+several draws, so each setting ran with the placer's seeds 1 (the default), 2 and 3 (``-random_seed``),
+from the same synthesis in scratch folders of commit 31e8957, through the global-route step as ``make grt``
+runs it. Seed 1 of the committed settings is run 13 itself (runs 15 and 16 rebuilt it byte for byte).
+
+.. list-table:: Last global route, tracks over the adjusted capacity (first route in brackets)
    :header-rows: 1
 
    * - Settings
-     - Seed
-     - First route (tracks on edges)
-     - Last route
-     - Where the last route overflows
-   * - committed
-     - 1 (run 13)
-     - 3 on 3
-     - 1 on 1
-     - port 0's fence, north end
-   * - committed
-     - 2
-     - 3 on 3
-     - 3 on 3
-     - bank 2's inner macro, north-west corner; near port 1's north end (two)
-   * - committed
-     - 3
-     - 13 on 13
-     - 12 on 12
-     - the inner macro corners of banks 1, 2 and 3 that face the centre band, among them gcells of 2
-       tracks at bank 1's south-west and bank 3's north-west corners; port 2's north end
-   * - K
-     - 1
-     - 2 on 2
-     - 3 on 3
-     - bank 1's inner macro, south-west corner; bank 3's, north-west corner (a gcell of 2 tracks);
-       port 1's north end
-   * - K
-     - 2
-     - 9 on 9
-     - 9 on 9
-     - inner macro corners of banks 1 and 2; port 1's and port 2's north ends
-   * - K
-     - 3
-     - 6 on 6
-     - 2 on 2
-     - bank 1's inner macro, south-west corner; bank 3's, north-west corner (a gcell of 2 tracks)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Placed wire length, seed 1 (um, half-perimeter)
+   * - committed (density 0.65)
+     - 1 (3), run 13
+     - 3 (3)
+     - 12 (13)
+     - 7,996,552
+   * - K, routing target 0.9
+     - 3 (2)
+     - 9 (9)
+     - 2 (6)
+     - 8,133,371
+   * - L, density 0.60
+     - 6 (2)
+     - 10 (6)
+     - 15 (9)
+     - 8,114,420
+   * - L, density 0.70
+     - 4 (2)
+     - 5 (1)
+     - 4 (8)
+     - 7,904,718
+   * - M, corridor mouths at 30%
+     - 4 (3)
+     - 10 (4)
+     - 6 (2)
+     - 8,089,674
 
-The draw moves the last route from 1 to 12 tracks with the committed settings, far more than trial K's
-change, which left 2 to 9; K was not adopted. The seeds were drawn to judge the setting only, and the flow
-keeps the placer's default seed: a seed picked for its count would mend no cause. Over these six draws
-and trials A to J the last edges fall in two families: the corners of the inner macros that face the centre
-band, where a corridor's wires turn along the macro's wall (the gcells at bank 1's south-west and bank 3's
-north-west corners lie 0.96 um beside the macro and hold 2 tracks), and the ends of the port fences.
+The draw moves the last route from 1 to 12 tracks with the committed settings. Only the lower density is
+worse on all three draws; the others lie within the spread of the draws, so none was adopted. The seeds
+were drawn to judge the settings only, and the flow keeps the placer's default seed, since a seed picked
+for its count would mend no cause.
+
+Over these fifteen draws two edges come back in nearly every one, whatever the setting. One is the gcell
+at bank 3's inner macro, north-west corner, (1404.0, 547.2) um, which the macro covers but for a strip of
+0.96 um on its west side, so that it holds 2 upright tracks and takes 3 or 4. The other lies between bank
+1's inner macro and port 1's fence, (1828.8, 1778.4) um, where the wires into bank 1's channel climb along
+the macro's east wall, and its usage equals its capacity of 22 with one layer a track over. Both lie in the
+macros' halos, where no cells stand, so they carry through-wires alone, which is why M's boxes in the band
+did not relieve them. The rest fall at the corners of the inner macros that face the centre band and at
+the ends of the port fences.
 
 What the trials showed
 ----------------------
@@ -206,9 +210,9 @@ What the trials showed
   slack at slow, by the global-route estimate.
 - In two of the last routes (D, and one edge of E) the edge's usage equals its capacity summed over
   layers, and one layer is one track over: a matter of layer assignment, which detailed routing settles.
-- The placer's seed alone moves the last route from 1 to 12 tracks with the committed settings (trial K's
-  table), so the differences between trials A to K lie within the spread of the draws; run 13's one track
-  is the lowest of its three draws.
+- The placer's seed alone moves the last route from 1 to 12 tracks with the committed settings (the table
+  of trials K to M), so the differences between trials A to M lie within the spread of the draws; run
+  13's one track is the lowest of its three draws.
 
 No change was adopted, since none removed the overflow and none lowered the routability figures or the
 count beyond the spread between trials and between draws. The overflow left for detailed routing stays open (1 track in run 13).

@@ -150,11 +150,11 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - ``013_whole_signoff.rst``
    * - 14
      - 13787a0, 31e8957
-     - trials A to K and three placer draws (scratch), floorplan to global route
+     - trials A to M, three placer draws each for K to M (scratch), floorplan to global route
      - not measured
      - not measured
      - not measured
-     - 1 to 12 (none 0)
+     - 1 to 15 (none 0)
      - not run
      - not measured
      - ``014_overflow_floor.rst``
