@@ -123,7 +123,7 @@ each edge over and routed again, six rounds in all. The overflow spread to the n
 59, 111, 177, 290 and 391 edges (932 tracks), nearly all within 150 um of those two places, so the
 area around the last edges is full and a reserve there only moves the wires next door.
 
-Trials K to M and the placer's draws
+Trials K to N and the placer's draws
 ------------------------------------
 
 The placer's own routing estimate at the end of run 13's global placement (``3_3_place_gp.log``) put the top
@@ -135,6 +135,9 @@ find about a tenth of the capacity free. Trial L moved the placer's target densi
 0.70, to see whether local crowding or wire length drives the last edges. Trial M held cells to 30% in a box
 of 48 by 82 um in the band beyond each inner macro corner where a corridor opens into the centre band
 (six corners; the two at the core's west edge or inside a lane fence were left out), since most last edges of trials A to J lay there.
+Trial N gave Metal4 upright tracks every 0.42 um, as the kit platform's own track script does, in place
+of 0.48, for 14% more tracks on the busier of the two upright layers. The router then sized its gcells
+from the new pitch, 6.3 um instead of 7.2, so N's counts are on a finer grid.
 
 The same manual says that the placer's seed moves results and that settings are to be compared over
 several draws, so each setting ran with the placer's seeds 1 (the default), 2 and 3 (``-random_seed``),
@@ -174,20 +177,26 @@ runs it. Seed 1 of the committed settings is run 13 itself (runs 15 and 16 rebui
      - 10 (4)
      - 6 (2)
      - 8,089,674
+   * - N, Metal4 tracks every 0.42 um
+     - 6 (6)
+     - 9 (12)
+     - 7 (3)
+     - 8,090,360
 
-The draw moves the last route from 1 to 12 tracks with the committed settings. Only the lower density is
-worse on all three draws; the others lie within the spread of the draws, so none was adopted. The seeds
-were drawn to judge the settings only, and the flow keeps the placer's default seed, since a seed picked
-for its count would mend no cause.
+The draw moves the last route from 1 to 12 tracks with the committed settings. The lower density is
+worse on all three draws, and N on two. The others lie within the spread of the draws, so none was
+adopted. The seeds were drawn to judge the settings only, and the flow keeps the placer's default seed,
+since a seed picked for its count would mend no cause.
 
-Over these fifteen draws two edges come back in nearly every one, whatever the setting. One is the gcell
-at bank 3's inner macro, north-west corner, (1404.0, 547.2) um, which the macro covers but for a strip of
-0.96 um on its west side, so that it holds 2 upright tracks and takes 3 or 4. The other lies between bank
-1's inner macro and port 1's fence, (1828.8, 1778.4) um, where the wires into bank 1's channel climb along
-the macro's east wall, and its usage equals its capacity of 22 with one layer a track over. Both lie in the
-macros' halos, where no cells stand, so they carry through-wires alone, which is why M's boxes in the band
-did not relieve them. The rest fall at the corners of the inner macros that face the centre band and at
-the ends of the port fences.
+Over the fifteen draws on the 7.2 um grid two edges come back in nearly every one, whatever the setting.
+One is the gcell at bank 3's inner macro, north-west corner, (1404.0, 547.2) um, which the macro covers
+but for a strip of 0.96 um on its west side, so that it holds 2 upright tracks and takes 3 or 4. The other
+lies between bank 1's inner macro and port 1's fence, (1828.8, 1778.4) um, where the wires between bank
+1's channel and the band, its read data among them, run along the macro's east wall, and its usage equals
+its capacity of 22 with one layer a track over. Both lie in the macros' halos, where no cells stand, so
+they carry through-wires alone, which is why M's boxes in the band did not relieve them. On N's 6.3 um grid
+the gcells cut by bank 2's two side walls and bank 1's east wall overflow in all three draws. The rest fall
+at the corners of the inner macros that face the centre band and at the ends of the port fences.
 
 What the trials showed
 ----------------------
@@ -211,7 +220,7 @@ What the trials showed
 - In two of the last routes (D, and one edge of E) the edge's usage equals its capacity summed over
   layers, and one layer is one track over: a matter of layer assignment, which detailed routing settles.
 - The placer's seed alone moves the last route from 1 to 12 tracks with the committed settings (the table
-  of trials K to M), so the differences between trials A to M lie within the spread of the draws; run
+  of trials K to N), so the differences between trials A to N lie within the spread of the draws; run
   13's one track is the lowest of its three draws.
 
 No change was adopted, since none removed the overflow and none lowered the routability figures or the
