@@ -123,7 +123,7 @@ each edge over and routed again, six rounds in all. The overflow spread to the n
 59, 111, 177, 290 and 391 edges (932 tracks), nearly all within 150 um of those two places, so the
 area around the last edges is full and a reserve there only moves the wires next door.
 
-Trials K to N and the placer's draws
+Trials K to P and the placer's draws
 ------------------------------------
 
 The placer's own routing estimate at the end of run 13's global placement (``3_3_place_gp.log``) put the top
@@ -137,7 +137,9 @@ of 48 by 82 um in the band beyond each inner macro corner where a corridor opens
 (six corners; the two at the core's west edge or inside a lane fence were left out), since most last edges of trials A to J lay there.
 Trial N gave Metal4 upright tracks every 0.42 um, as the kit platform's own track script does, in place
 of 0.48, for 14% more tracks on the busier of the two upright layers. The router then sized its gcells
-from the new pitch, 6.3 um instead of 7.2, so N's counts are on a finer grid.
+from the new pitch, 6.3 um instead of 7.2, so N's counts are on a finer grid. Trial P moved banks 1 and 3 east by 2.88 um and bank 2 by 3.36 um, so that
+each side wall of banks 1 to 3 leaves 3.7 to 3.8 um of its gcell free instead of slivers of 0.5 to 1 um
+(as in trial H, without D's moves in height).
 
 The same manual says that the placer's seed moves results and that settings are to be compared over
 several draws, so each setting ran with the placer's seeds 1 (the default), 2 and 3 (``-random_seed``),
@@ -182,8 +184,13 @@ runs it. Seed 1 of the committed settings is run 13 itself (runs 15 and 16 rebui
      - 9 (12)
      - 7 (3)
      - 8,090,360
+   * - P, macro side walls 3.7 to 3.8 um into their gcells
+     - 8 (7)
+     - 7 (4)
+     - 11 (13)
+     - 8,074,828
 
-The draw moves the last route from 1 to 12 tracks with the committed settings. The lower density is
+The draw moves the last route from 1 to 12 tracks with the committed settings. The lower density and P are
 worse on all three draws, and N on two. The others lie within the spread of the draws, so none was
 adopted. The seeds were drawn to judge the settings only, and the flow keeps the placer's default seed,
 since a seed picked for its count would mend no cause.
@@ -195,7 +202,9 @@ lies between bank 1's inner macro and port 1's fence, (1828.8, 1778.4) um, where
 1's channel and the band, its read data among them, run along the macro's east wall, and its usage equals
 its capacity of 22 with one layer a track over. Both lie in the macros' halos, where no cells stand, so
 they carry through-wires alone, which is why M's boxes in the band did not relieve them. On N's 6.3 um grid
-the gcells cut by bank 2's two side walls and bank 1's east wall overflow in all three draws. The rest fall
+the gcells cut by bank 2's two side walls and bank 1's east wall overflow in all three draws, and with P's
+walls the gcells that they cut, now of 11 to 13 tracks, overflow in every draw. Wherever the side walls
+fall, the gcells that they cut at the corridor and channel mouths take the last tracks. The rest fall
 at the corners of the inner macros that face the centre band and at the ends of the port fences.
 
 What the trials showed
@@ -220,7 +229,7 @@ What the trials showed
 - In two of the last routes (D, and one edge of E) the edge's usage equals its capacity summed over
   layers, and one layer is one track over: a matter of layer assignment, which detailed routing settles.
 - The placer's seed alone moves the last route from 1 to 12 tracks with the committed settings (the table
-  of trials K to N), so the differences between trials A to N lie within the spread of the draws; run
+  of trials K to P), so the differences between trials A to P lie within the spread of the draws; run
   13's one track is the lowest of its three draws.
 
 No change was adopted, since none removed the overflow and none lowered the routability figures or the
