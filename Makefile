@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
 
-.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model
+.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
 # and the ECO stage
@@ -90,6 +90,18 @@ own-checks:
 	python3 scripts/spef_connect.py $(ECO_LAYOUT)/typ_after.spef
 	tools/xcheck.sh
 	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt
+
+# Layer densities of the ECO layout's GDS by the kit's density deck, outside CI. The block carries no
+# metal or active fill, so the deck's minimums fail and only the table is kept; the chip's fill meets them.
+PYTHON_EXE ?= python3
+DENSITY_DIR := $(BUILD_DIR)/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density:
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	-$(PYTHON_EXE) $(DENSITY_DECK) --path=$(ECO_LAYOUT)/6_final.gds --topcell=hydroid_rxtl --density_only \
+	  --density_thr=4 --run_dir=$(DENSITY_DIR)/run > $(DENSITY_DIR)/deck.log 2>&1
+	python3 scripts/density_table.py $(DENSITY_DIR)/deck.log | tee $(DENSITY_DIR)/table.txt
 
 # Murphi models of the ordering rules, outside CI
 MODEL_DIR := build/model

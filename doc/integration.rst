@@ -73,6 +73,50 @@ straps cross them; the sign-off IR check of the block places its sources at thos
 inside the block is held to 3% of the supply per rail, which is the specification's limit for the block; the
 chip's own grid above TopMetal2 adds to it and must be budgeted at the chip level, since the drops add.
 
+Fill and density
+----------------
+
+The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
+The kit's density deck, run on the ECO layout of run 16 in run 17 (``make density``), measures the block alone
+as follows, so the minimums must be met by the chip's fill, which covers the block too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+   * - Activ
+     - 32.4%
+     - 35 to 55%
+   * - GatPoly
+     - 20.2%
+     - at least 15%
+   * - Metal1
+     - 28.8%
+     - 35 to 60%
+   * - Metal2
+     - 15.6%
+     - 35 to 60%
+   * - Metal3
+     - 19.6%
+     - 35 to 60%
+   * - Metal4
+     - 19.8%
+     - 35 to 60%
+   * - Metal5
+     - 15.4%
+     - 35 to 60%
+   * - TopMetal1
+     - 13.1%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%, the chip's layer
+     - 25 to 70%
+
+The block's timing was signed off without fill, so the chip's fill adds coupling that the block's figures
+do not hold. The worst setup slack of +0.363 ns at slow is the margin for it.
+
 Test
 ----
 
