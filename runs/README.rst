@@ -178,3 +178,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,526,080 (cells)
      - ``016_whole_signoff_chains.rst``
+   * - 17
+     - 64ea8f3, a3e7f75
+     - run 16's layout: bench, coverage, mutants, gate-level runs, densities, parasitics retried
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - ``017_bench_density_retry.rst``
