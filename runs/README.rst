@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of runs 13 and 15 (the same); the sign-off command wrote it (``make signoff
+otherwise. ``signoff.csv`` holds the main figures of runs 13, 15, 16 and 18 (the same); the sign-off command wrote it (``make signoff
 SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -188,3 +188,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - as run 16
      - as run 16
      - ``017_bench_density_retry.rst``
+   * - 18
+     - bbf2700
+     - whole sign-off (ECO layout), SIGNOFF OPEN; mended slip sweep
+     - +0.363
+     - 0.00
+     - +0.060 fast (shift)
+     - 1
+     - 0 (router and kit deck)
+     - 2,526,080 (cells)
+     - ``018_whole_signoff_bbf2700.rst``
