@@ -129,6 +129,39 @@ result [expr {$intruders == 0}] "keep-outs of 10 um clear ($intruders cells insi
 set blockages [llength [$block getBlockages]]
 result [expr {$blockages >= 13}] "$blockages placement blockages for 13 macros"
 
+# Band edges
+# A strip of 40 um beyond the halo of each bank's inner macro, along its edge that faces the centre
+# band and over both halos' width, holds no cells.
+set strip [expr {round(40.0 * $um)}]
+set in_strips 0
+dict for {group insts} $groups {
+  if {![string match bank* $group]} {
+    continue
+  }
+  set insts [by_height $insts]
+  set north [expr {[microns [expr {[$core yMax] - [[[lindex $insts 0] getBBox] yMin]}]] <= 543.5}]
+  set inner [[lindex $insts [expr {$north ? 1 : 0}]] getBBox]
+  set x0 [expr {max([$inner xMin] - $halo, [$core xMin]) + 1}]
+  set x1 [expr {[$inner xMax] + $halo - 1}]
+  if {$north} {
+    set y1 [expr {[$inner yMin] - $halo - 1}]
+    set y0 [expr {[$inner yMin] - $halo - $strip + 1}]
+  } else {
+    set y0 [expr {[$inner yMax] + $halo + 1}]
+    set y1 [expr {[$inner yMax] + $halo + $strip - 1}]
+  }
+  foreach other $boxes {
+    lassign $other left bottom right top name
+    if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+      incr in_strips
+      if {$in_strips <= 5} {
+        puts "      $name lies in the band strip of $group"
+      }
+    }
+  }
+}
+result [expr {$in_strips == 0}] "band strips of 40 um beside the inner macros clear ($in_strips cells inside)"
+
 # Bank ports
 # Each bank's pin and read capture registers lie in its own channel, between its two macros, and
 # the bank's port fence (arbiter and write data multiplexers) stands east of the pair beside its

@@ -183,3 +183,28 @@ create_blockage -region [list [expr {[$port xMax] / $um}] $y_min [expr {[$port x
 create_blockage -region [list [expr {$::x0 + $width - $edge_corridor}] [expr {$::y0 + $height - $band}] \
   [expr {$::x0 + $width}] [expr {$::y0 + $height}]]
 create_blockage -region [list [expr {$::x0 + $width - $edge_corridor}] $::y0 [expr {$::x0 + $width}] [expr {$::y0 + $band}]]
+
+# Band edges of the inner macros
+# The placer counts a wire by its half-perimeter, as if it could cross the macros. It put the cells
+# that take the banks' read data, and the drivers of the write data that two ports share, right beyond
+# the halo of each inner macro's edge that faces the centre band, over the bank's channel. Those wires
+# leave the channel at its ends, so they ran back along that edge and turned round the macro's
+# corners, where the last overflowing edges of the global route lay (runs 14 and 19). A strip of 40 um
+# beyond the halo, along the whole edge and over both halos' width, holds no cells, so that the rows
+# next to the edge carry those wires alone and the cells stand beyond it. The strips below bank 0 and
+# above bank 2 take about 15% and 7% of lane 0's and lane 3's fences.
+set band_strip 40.0
+foreach bank {0 1 2 3} {
+  set box [[$block findInst [dict get $banks $bank hi]] getBBox]
+  set x_min [expr {max([$box xMin] / $um - $::halo, [$core xMin] / $um)}]
+  set x_max [expr {[$box xMax] / $um + $::halo}]
+  if {$bank < 2} {
+    set y_max [expr {[$box yMin] / $um - $::halo}]
+    set y_min [expr {$y_max - $band_strip}]
+  } else {
+    set y_min [expr {[$box yMax] / $um + $::halo}]
+    set y_max [expr {$y_min + $band_strip}]
+  }
+  create_blockage -region [list $x_min $y_min $x_max $y_max]
+  puts [format "Bank %d band strip %.1f %.1f %.1f %.1f um" $bank $x_min $y_min $x_max $y_max]
+}
