@@ -69,11 +69,11 @@ signoff:
 	signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
-# The clock and Gray bus reports read sign-off's parasitics (OWN_SPEF=signoff). While sign-off's
-# parasitics check is pending with a 'tool:' reason (run 13: a net left in two parts, which the
-# reports refuse), they read the flow's own extraction of the ECO layout, scaled to the corners as at
-# sign-off.
-OWN_SPEF ?= flow
+# The clock and Gray bus reports read sign-off's parasitics. With OWN_SPEF=flow they read the flow's own
+# extraction of the ECO layout instead, scaled to the corners as at sign-off, as runs 13 to 18 did while
+# sign-off's parasitics check was pending with a 'tool:' reason (one net of that layout left in two
+# parts, which the reports refuse). Run 19's layout has no such net.
+OWN_SPEF ?= signoff
 ifeq ($(OWN_SPEF),flow)
   OWN_SPEF_SLOW := $(ECO_LAYOUT)/after_slow.spef
   OWN_SPEF_FAST := $(ECO_LAYOUT)/after_fast.spef
