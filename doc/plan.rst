@@ -377,6 +377,14 @@ with that strip kept free of cells, because the east ends of their channels woul
 the die's margin. Buffers and tie cells that repair adds for a bank's macro pins join that bank's channel
 fence. The rest of the centre band has no fences, and global placement is timing-driven.
 
+Along the edge of each inner bank macro that faces the centre band, a strip of 40 um beyond the halo, as
+wide as the macro and both its side halos, holds no cells (run 19). The placer counts a wire by its
+half-perimeter, as if it could cross the macros, so it put the cells that take a bank's read data, and the
+drivers of the write data that two port fences share, right beyond the halo over the bank's channel. Those
+wires leave the channel at its ends, ran back along the macro's edge and turned round its corners, and the
+global route's last overflowing edges lay there (runs 14 and 19). The four strips take 0.128 mm2 of the band,
+about 15% of lane 0's fence and 7% of lane 3's.
+
 The centre band, 3,192.48 x 1,042.14 um between the macro bands, holds most of the logic. The halos of the
 inner bank macros reach into it, which leaves 3.30 mm2 for cells. In run 8's placed database the standard
 cells whose centre lies in the band cover 1.82 mm2 of it, a density of 55% against 59% for the whole core.

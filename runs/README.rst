@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of runs 13, 15, 16 and 18 (the same); the sign-off command wrote it (``make signoff
+otherwise. ``signoff.csv`` holds the main figures of run 19 (runs 13, 15, 16 and 18 wrote the earlier layout's); the sign-off command wrote it (``make signoff
 SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -198,3 +198,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,526,080 (cells)
      - ``018_whole_signoff_bbf2700.rst``
+   * - 19
+     - 08501a7
+     - trials Q to W through global route; whole sign-off (ECO layout), SIGNOFF PASS
+     - +0.196
+     - 0.00
+     - +0.030 fast (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 2,516,170 (cells)
+     - ``019_band_strips.rst``
