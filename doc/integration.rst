@@ -77,7 +77,7 @@ Fill and density
 ----------------
 
 The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
-The kit's density deck, run on the ECO layout of run 16 in run 17 (``make density``), measures the block alone
+The kit's density deck, run on the ECO layout of run 19 (``make density``), measures the block alone
 as follows, so the minimums must be met by the chip's fill, which covers the block too.
 
 .. list-table::
@@ -87,22 +87,22 @@ as follows, so the minimums must be met by the chip's fill, which covers the blo
      - Density
      - Kit's range
    * - Activ
-     - 32.4%
+     - 31.9%
      - 35 to 55%
    * - GatPoly
-     - 20.2%
+     - 19.6%
      - at least 15%
    * - Metal1
-     - 28.8%
+     - 28.7%
      - 35 to 60%
    * - Metal2
-     - 15.6%
+     - 15.9%
      - 35 to 60%
    * - Metal3
-     - 19.6%
+     - 19.8%
      - 35 to 60%
    * - Metal4
-     - 19.8%
+     - 19.7%
      - 35 to 60%
    * - Metal5
      - 15.4%
@@ -115,7 +115,7 @@ as follows, so the minimums must be met by the chip's fill, which covers the blo
      - 25 to 70%
 
 The block's timing was signed off without fill, so the chip's fill adds coupling that the block's figures
-do not hold. The worst setup slack of +0.363 ns at slow is the margin for it.
+do not hold. The worst setup slack of +0.196 ns at slow (run 19) is the margin for it.
 
 Test
 ----

@@ -210,5 +210,13 @@ Gray buses at most 1.174 ns of delay and 0.754 ns of spread at slow (lane 0's re
 into an SRAM input pin, read with ``scripts/load_layout.tcl`` on sign-off's parasitics in ``func``, is +0.273
 ns at slow (bank 2's data input) and +0.082 ns at fast (bank 3's data input).
 
+After the run, on the same build: ``make views`` wrote the hand-off views in 81 s (LEF, both netlists, SPEF
+of three corners, Liberty for slow and fast, each in a session of its own, the SDC of each mode and the
+GDS; the slow model's clock to ``cpl_valid`` starts at 2.958 ns and the fast one's at 1.178 ns), and ``make
+density`` ran the kit's density deck on the ECO GDS in 19 min. Without fill the deck's minimums fail as
+before (Activ 31.9%, Metal1 28.7%, Metal2 15.9%, Metal3 19.8%, Metal4 19.7%, Metal5 15.4%, TopMetal1 13.1%;
+``doc/integration.rst`` has the table). CI (``.ci/run`` with an empty HOME, in a clean clone of commit
+3142db4 with no specification folder beside it) passed in 1,059 s.
+
 Not run: nothing of ``make signoff`` was left out. The trials' global routes were not taken further than
-that step. ``make views`` and the kit's density deck were not run on this layout.
+that step.
