@@ -208,3 +208,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,516,170 (cells)
      - ``019_band_strips.rst``
+   * - 20
+     - 3142db4
+     - whole sign-off (ECO layout), SIGNOFF PASS, record check against run 19
+     - +0.196
+     - 0.00
+     - +0.030 fast (shift)
+     - 0
+     - 0 (router and kit deck)
+     - 2,516,170 (cells)
+     - ``020_whole_signoff_3142db4.rst``
