@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the
-requirements and the plan. A second review of the plan followed. Each finding below was worked through a
+Before design work the plan was read against the requirements, and concrete cases were worked through it
+step by step to find faults it would let through. A second such reading of the plan followed. Each finding below was worked through a
 concrete case, and the plan and the specification now carry its fix. The last column names the bench run, the
 numbered flow run of the run records or the layout database that covers it. Run 8's placed database is the
 placement under run 8's layout, and run 8's ECO layout is the routed database after its ECO stage. Figures of
@@ -184,8 +184,8 @@ Review of the floorplan change
 ------------------------------
 
 The floorplan changed after the first placements (bands of 543 um, a port fence east of each bank pair,
-fences that take their gates, corridors under a partial blockage, an east strip). A reviewer who had no part
-in the change worked through it from the requirements and the plan alone.
+fences that take their gates, corridors under a partial blockage, an east strip). The change was read
+against the requirements and the plan in the same way, with concrete cases worked through it.
 
 .. list-table::
    :header-rows: 1
