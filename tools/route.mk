@@ -1,4 +1,4 @@
-# Clock tree, routing, finishing, ECO and hand-off views of the layout, included after tools.mk
+# Clock tree, routing, finishing and ECO of the layout, included after tools.mk
 
 # Options that only laypnr's tree builder has
 # Without a bound the tree builder spends skew on timing; the bound covers the tree's own skew and a
@@ -13,7 +13,7 @@ export CTS_TOOL_ARGS := -max_skew 0.35 -max_slew 0.16 -no_inverters
 ROUTE_THREADS ?= 8
 ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds eco views power-sources route-scripts
+.PHONY: cts grt route gds eco power-sources route-scripts
 
 # The flow does not follow the hooks of its later stages, so the stages after placement are cleared
 # when the content of those scripts changes.
@@ -58,27 +58,6 @@ eco: $(LAYOUT_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	grep -E "^(Before|After) the ECO|^worst slack|^tns" $(LAYOUT_DIR)/logs/ihp-sg13g2/$(LAYOUT_TOP)/eco/6_eco.log
-
-# Hand-off views of a finished variant, the ECO layout by default: LEF, netlists, SPEF, Liberty and SDC
-# Each Liberty corner and each mode is written in a session of its own. The layout is built first where
-# it is missing.
-VIEW_VARIANT ?= eco
-VIEWS_DIR := $(BUILD_DIR)/views
-VIEW_RESULTS := $(dir $(LAYOUT_RESULTS))$(VIEW_VARIANT)
-VIEW_RUN = $(ROUTE_FLOW) FLOW_VARIANT=$(VIEW_VARIANT) RUN_SCRIPT=$(FLOW_DIR)/views.tcl VIEWS_DIR=$(VIEWS_DIR) \
-  ODB_FILE=$(VIEW_RESULTS)/6_final.odb
-VIEW_FILES := $(addprefix $(LAYOUT_TOP),.lef .v _pg.v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
-
-views: gds
-	if [ "$(VIEW_VARIANT)" = eco ] && [ ! -f $(VIEW_RESULTS)/6_final.gds ]; then $(MAKE) eco; fi
-	rm -rf $(VIEWS_DIR)
-	$(VIEW_RUN) VIEW=physical RUN_LOG_NAME_STEM=7_views_physical run
-	$(VIEW_RUN) VIEW=timing CORNER=slow RUN_LOG_NAME_STEM=7_views_slow run
-	$(VIEW_RUN) VIEW=timing CORNER=fast RUN_LOG_NAME_STEM=7_views_fast run
-	$(VIEW_RUN) VIEW=constraints MODE=func RUN_LOG_NAME_STEM=7_views_func run
-	$(VIEW_RUN) VIEW=constraints MODE=shift RUN_LOG_NAME_STEM=7_views_shift run
-	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(LAYOUT_TOP).gds
-	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
 
 # Supply feed points for the IR check, where the chip's TopMetal2 straps cross the block's
 # TopMetal1 straps, every POWER_PITCH um for each net
