@@ -7,8 +7,10 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
+include tools/views.mk
 
-.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density
+.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density \
+  views-check
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
 # and the ECO stage
@@ -102,6 +104,16 @@ density:
 	-$(PYTHON_EXE) $(DENSITY_DECK) --path=$(ECO_LAYOUT)/6_final.gds --topcell=hydroid_rxtl --density_only \
 	  --density_thr=4 --run_dir=$(DENSITY_DIR)/run > $(DENSITY_DIR)/deck.log 2>&1
 	python3 scripts/density_table.py $(DENSITY_DIR)/deck.log | tee $(DENSITY_DIR)/table.txt
+
+# Views check, the last step of make views: LEF against the DEF, each corner's Liberty model against the
+# netlist's port timing, the netlist's equivalence, SPEF, GDS cells and the SDC read alone
+VIEWS_CHECK_DIR := $(BUILD_DIR)/views_check
+
+views-check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/views_check.py --views $(VIEWS_DIR) --def $(VIEW_RESULTS)/6_final.def \
+	  --equivalence $(EQUIV_DIR)/views.status --timer sta --work $(VIEWS_CHECK_DIR) \
+	  | tee $(VIEWS_CHECK_DIR)/views_check.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Murphi models of the ordering rules, outside CI
 MODEL_DIR := build/model

@@ -65,16 +65,26 @@ switch -- $::env(VIEW) {
     write_verilog -include_pwr_gnd -remove_cells $physical $out/${design}_pg.v
 
     # Parasitics per corner
-    # The kit's extraction rules hold one typical model. The slow view takes 12% more capacitance
-    # and the fast view 12% less, the spread that the sign-off timing uses for this kit.
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/${design}_typ.spef
-    set source [open $out/${design}_typ.spef]
+    set raw [file join $out .$design.spef]
+    write_spef $raw
+    set source [open $raw]
     set text [read $source]
     close $source
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    file delete $raw
+
+    # Corner scaling of the parasitics
+    # The kit's extraction rules hold one typical model. The slow view takes 12% more capacitance
+    # and the fast view 12% less, the spread that the sign-off timing uses for this kit. Resistance
+    # is left as extracted at every corner.
+    set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+    dict for {corner scale} $capacitance_scale {
       set target [open $out/${design}_$corner.spef w]
-      puts -nonewline $target [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+      if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+        error "the extracted SPEF has no *C_UNIT 1 PF line to scale"
+      }
+      puts -nonewline $target $scaled
       close $target
     }
   }
@@ -94,6 +104,9 @@ switch -- $::env(VIEW) {
     set mode $::env(MODE)
     read_corner slow
     read_db $::env(ODB_FILE)
+
+    # The port budgets pick their reference pin from the clock arrivals, so the wires are read first.
+    read_spef $out/${design}_slow.spef
     read_mode $mode 1
     write_sdc -map_hpins $out/${design}_$mode.sdc
   }
