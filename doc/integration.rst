@@ -1,84 +1,244 @@
 Integration notes
 =================
 
-hydroid_rxtl is delivered as a hardened block for the bridge's top level: GDS, LEF, a Liberty model per
-corner, the netlist, SPEF per corner and the constraints of each mode, all built by ``make views`` from the
-routed database. This page gives what the chip must provide around it. The ports and their behaviour are in
-``doc/interface.rst``.
+hydroid_rxtl is delivered as a hardened block for the bridge's top level. ``make views`` writes its views
+from the signed-off ECO layout into ``build/hydroid_rxtl/views/`` and ends with the views check described
+below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 20's
+layout (commit 3142db4) and from the views that run 21 built from it.
 
-Placement and pins
-------------------
+.. list-table::
+   :header-rows: 1
 
-The block is a 1.5:1 rectangle with its long edges north and south. The PIPE receive pins of each lane sit on
-the west edge beside that lane's ``rx_clkN``, lane 0 northmost, so the PHY belongs west of the block. The AXI
-pins are on the north edge towards the buffer manager, the completion and link-layer pins on the east edge
-towards the transmit layer, and the ring and test pins on the south edge. ``core_clk`` and ``core_rst_n`` enter
-at the south-west corner, where the PHY's clock output is. Signal pins are on Metal2 and Metal3; the block
-routes signals on Metal1 to Metal5 and nothing of the chip may route over it below TopMetal2.
+   * - View
+     - File
+   * - GDS, merged with the kit's cells and SRAM macros
+     - ``hydroid_rxtl.gds``
+   * - LEF abstract
+     - ``hydroid_rxtl.lef``
+   * - Liberty model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - ``hydroid_rxtl_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - netlist without supplies, and with supplies for the chip's LVS
+     - ``hydroid_rxtl.v``, ``hydroid_rxtl_pg.v``
+   * - parasitics at each corner
+     - ``hydroid_rxtl_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - constraints of the functional and the scan shift mode
+     - ``hydroid_rxtl_func.sdc``, ``hydroid_rxtl_shift.sdc``
 
-Clocks and resets
------------------
+Each Liberty model is written in a session of its own, since a fast model written with the slow corner
+loaded carries the slow clock-to-output and hides hold misses at the chip. The models are written without
+the SDC's driving cells, because a model counts the driver into every arc of the clock port. The SPEF of
+each corner comes from one extraction of the routed database with the kit's rules. The slow file carries
+12% more capacitance and the fast file 12% less, the spread that the block's sign-off timing uses, and
+resistance is the same at every corner. The SDCs are written out resolved, so they read in a fresh session
+with the netlist and the kit alone and source nothing.
+
+Outline and pins
+----------------
+
+The block is 3212.64 x 2150.82 um, with its long edges north and south. Signal pins sit on the die edge as
+the table gives, 771 pins in all with the two supplies. Coordinates are from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - Metal3
+     - 172: ``pipe_rxN_*``, ``rx_clkN`` and ``rx_rst_nN`` of each lane
+     - lane 0 at y 1348.6 to 1583.8, lane 1 at 1088.2 to 1323.0, lane 2 at 827.8 to 1062.6, lane 3 at
+       567.0 to 802.2
+   * - north
+     - Metal2
+     - 354: the AXI subordinate port
+     - x 1840.8 to 2446.6 (write address and data from the west end, read data to the east end)
+   * - east
+     - Metal3
+     - 193: ``cpl_*`` and ``dll_*``
+     - y 567.0 to 1583.8
+   * - south
+     - Metal2
+     - 50: ``core_clk``, ``core_rst_n``, ring, test
+     - x 14.9 to 297.6
+
+The PHY belongs west of the block, the buffer manager north, the transmit layer east and the register ring
+south. Every signal pin is 0.2 um wide and reaches 0.72 um into the block from its edge.
+
+Clocks
+------
+
+Every clock enters at its own pin and has its own tree inside the block. The chip drives each pin and
+balances its tree against the block's insertion delay. The table gives the latency from the pin to the
+clock pins of the block's registers and SRAMs, the earliest, the mean of early and late, and the latest
+(run 20, the project's clock report on sign-off's parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Slow: earliest, mean, latest (ns)
+     - Fast: earliest, mean, latest (ns)
+     - Skew at slow, limit
+   * - ``core_clk``
+     - south, x 14.9
+     - 1.932, 2.279, 2.746
+     - 0.937, 1.091, 1.370
+     - 0.569, 0.6
+   * - ``rx_clk0``
+     - west, y 1466.2
+     - 1.173, 1.337, 1.577
+     - 0.464, 0.538, 0.643
+     - 0.241, 0.5
+   * - ``rx_clk1``
+     - west, y 1205.8
+     - 1.517, 1.685, 1.875
+     - 0.607, 0.680, 0.789
+     - 0.147, 0.5
+   * - ``rx_clk2``
+     - west, y 945.0
+     - 1.384, 1.732, 1.961
+     - 0.567, 0.712, 0.829
+     - 0.393, 0.5
+   * - ``rx_clk3``
+     - west, y 684.6
+     - 1.348, 1.512, 1.683
+     - 0.537, 0.622, 0.707
+     - 0.151, 0.5
+   * - ``ring_clk``
+     - south, x 42.7
+     - 1.126, 1.237, 1.319
+     - 0.527, 0.592, 0.639
+     - 0.052, none
+
+The specification limits the insertion delay to 3.0 ns for ``core_clk`` and 2.7 ns for each ``rx_clkN``.
+The Liberty models carry these latencies inside their arcs, so the chip sets no latency on the block's
+clock pins. The clocks are asynchronous to each other, and every crossing inside the block goes through a
+two-flop synchronizer or a Gray pointer bus.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through its own synchronizer.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - The chip provides
-   * - ``core_clk``
-     - the PHY's PCLK, 125 MHz, at the south-west corner pin
-   * - ``rx_clk0`` to ``rx_clk3``
-     - each lane's recovered clock, 125 MHz within 600 ppm of ``core_clk``
-   * - ``ring_clk``
-     - the register ring's clock, 25 MHz
+     - Minimum length
+     - Note
    * - ``core_rst_n``
-     - at least 16 ``core_clk`` cycles low; it is also the AXI interface's reset, so the buffer manager must
-       be in reset whenever it is low
+     - 16 ``core_clk`` cycles
+     - also the AXI port's reset, so the buffer manager must be in reset whenever it is low
    * - ``rx_rst_n0`` to ``rx_rst_n3``
-     - at least 16 cycles of the lane's clock low
+     - 16 cycles of the lane's clock
+     -
    * - ``ring_rst_n``
-     - at least 16 ``ring_clk`` cycles low; the first frame byte may follow on the third ``ring_clk`` edge
-       after release
+     - 16 ``ring_clk`` cycles
+     - the first frame byte may follow on the third ``ring_clk`` edge after release
 
-All clocks are asynchronous to each other. Every crossing inside the block goes through a two-flop
-synchronizer; the Gray pointer buses and other crossings are bounded by a maximum delay of 6.0 ns in the
-constraints and carry no hold check.
+The constraints bound each reset port into its synchronizer by a maximum delay of 6.0 ns, with no hold
+check. The Liberty models leave that bound out and time the reset pins against their clocks, so they ask
+more of the chip than the block needs (up to 5.5 ns more for ``core_rst_n`` at slow).
 
-Timing at the boundary
-----------------------
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers. In the hand-off SDC each one names a
+register clock pin near that mean (``-reference_pin``), chosen at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Budget
+     - Clock
+     - ``func``
+     - ``shift``
    * - PIPE receive, west
+     - ``rx_clkN``
      - inputs valid 1.0 to 3.2 ns after ``rx_clkN`` at the pins
+     - 16 ns each way
    * - AXI, north
-     - 4.0 ns each way on ``core_clk``
-   * - Completions and link reports, east
-     - outputs 3.6 ns; ``cpl_ready`` arrives by 4.4 ns
-   * - Ring, south
-     - 16 ns each way on ``ring_clk``
-   * - Scan shift
-     - 16 ns each way, every clock at 25 MHz
+     - ``core_clk``
+     - 4.0 ns each way
+     - 16 ns each way
+   * - completions and link reports, east
+     - ``core_clk``
+     - outputs 3.6 ns, ``cpl_ready`` arrives by 4.4 ns
+     - 16 ns each way
+   * - ring, south
+     - ``ring_clk``
+     - 16 ns each way
+     - 16 ns each way
+   * - scan ports
+     - chain's clock
+     - held at 0
+     - 16 ns each way
 
-Port budgets count from the mean arrival of the clock at the block's registers, as the block's constraints
-state them. Setup uncertainty is 240 ps (1 ns on ``ring_clk``) and hold uncertainty 50 ps.
+Clock periods are 8 ns for ``core_clk`` and each ``rx_clkN`` and 40 ns for ``ring_clk`` in ``func``, and
+40 ns for every clock in ``shift``. Setup uncertainty is 240 ps (1 ns on ``ring_clk``), hold uncertainty
+50 ps, and the derates 5% early and late on cells and nets. Inputs are driven by ``sg13g2_buf_4``,
+outputs load 20 fF (10 fF on ``cpl_*`` and ``dll_*``).
+
+Test
+----
+
+The block has 13 scan chains, each in one clock domain, so no chain needs a lockup latch. The SRAMs lie on
+no chain and are disabled in shift, and no BIST pin reaches a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 7
+     - ``core_clk``
+     - 2,513 (chains 0, 1, 3, 4, 6) or 2,512 (chains 2, 5, 7)
+   * - 8 to 11
+     - ``rx_clk0`` to ``rx_clk3``
+     - 666
+   * - 12
+     - ``ring_clk``
+     - 251
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,016 flops in all (run 20, matched flop for flop by
+the project's scan shift). In shift, ``scan_mode`` and ``scan_en`` are 1, every reset port is held high
+(released), every clock runs at 25 MHz and every clock gate is open. ``scan_mode`` bypasses the reset
+synchronizers. In functional use ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` is then 0.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). The chip feeds them where its TopMetal2
-straps cross them; the sign-off IR check of the block places its sources at those crossings. Static drop
-inside the block is held to 3% of the supply per rail, which is the specification's limit for the block; the
-chip's own grid above TopMetal2 adds to it and must be budgeted at the chip level, since the drops add.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 5 um wide and upright from y 11.1 to
+2139.7. Each net has a strap every 75.6 um, VDD from x 61.48 and VSS from x 23.68, so VDD and VSS
+alternate 37.8 um apart (42 VDD and 43 VSS straps). The chip feeds them where its TopMetal2 straps cross.
+The block's IR check placed one source at each crossing of a TopMetal2 strap every 150 um for each net,
+which gives 590 VDD and 602 VSS feed points (``make power-sources``). The chip's TopMetal2 pitch must be
+150 um or less over the block for those figures to hold.
+
+Static IR drop inside the block is 0.554% on VDD and 0.333% on VSS (run 20, sign-off's IR check with ideal
+supplies at those feed points). The block was signed off against the specification's 3% per rail. Because
+the drops of the levels add, we take 1% of the 3% as the block's share, which covers its measured drop
+with margin and leaves 2% for the chip's grid and supply down to the TopMetal2 crossings. Power at the
+workload is 128.3 mW (run 20).
+
+Routing over the block
+----------------------
+
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole block, since the block routes signals on
+Metal2 to Metal5 and its grid on Metal5 and TopMetal1. The chip may route over the block on TopMetal2
+only.
 
 Fill and density
 ----------------
 
 The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
-The kit's density deck, run on the ECO layout of run 19 (``make density``), measures the block alone
-as follows, so the minimums must be met by the chip's fill, which covers the block too.
+The kit's density deck, run on the ECO layout of run 19 (``make density``, the same layout as run 20's),
+measures the block alone as follows, so the minimums must be met by the chip's fill, which covers the
+block too.
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +275,53 @@ as follows, so the minimums must be met by the chip's fill, which covers the blo
      - 25 to 70%
 
 The block's timing was signed off without fill, so the chip's fill adds coupling that the block's figures
-do not hold. The worst setup slack of +0.196 ns at slow (run 19) is the margin for it.
+do not hold. The worst setup slack of +0.196 ns at slow (run 20) is the margin for it.
 
-Test
-----
+Views check
+-----------
 
-In scan shift ``scan_mode`` and ``scan_en`` are 1 and every clock runs at 25 MHz. The block has 13 chains:
-``scan_in[k]`` to ``scan_out[k]``, chains 0 to 7 on ``core_clk`` (about 2,512 flops each), 8 to 11 on
-``rx_clk0`` to ``rx_clk3`` (666 each), 12 on ``ring_clk`` (251). In functional use ``scan_mode`` and
-``scan_en`` must be 0; ``scan_out`` is then 0. The SRAMs are disabled during shift and have no BIST access
-from the ports.
+``scripts/views_check.py`` runs at the end of ``make views`` and fails on any item below. Run 21 built the
+views of run 20's layout and the check passed on every item. It failed on a damaged copy of each view
+(``scripts/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 21
+   * - LEF against the DEF
+     - size equal to the die, 771 pins with the DEF's direction, layer and rectangles, obstructions on
+       Metal1 to TopMetal1 over the whole die and none on TopMetal2
+   * - Liberty against the netlist's port timing, each corner and interface
+     - never more than 2 ps optimistic; setup and late clock-to-output within 10 ps; the hold of five
+       handshake inputs and the early clock-to-output of five outputs pessimistic by up to 51 ps
+       (``axi_rready``) and 270 ps (``dll_seq_valid``), both at slow; the resets as above
+   * - netlist against the signed-off netlist
+     - equivalent, register by register, with every input free
+   * - SPEF at each corner
+     - 136,384 of 136,384 nets with two or more connections named
+   * - GDS cells
+     - one top cell, 333 kit cells identical to the kit's, 19 via cells of the router
+   * - SDC of each mode
+     - read alone in a fresh session with the netlist and the kit, no message
+
+The model's timing is compared with the netlist's timing under the same clocks, derates and loads, and
+each port at its clock's edge with no budget, so that a slack is what the port itself takes. The clock and
+test ports are not compared, and the models cover ``func`` only, since the shift mode's 16 ns budgets on
+a 40 ns period leave ample room.
+
+Not checked
+-----------
+
+No run checked the following.
+
+- The chip's fill: the block's timing, IR drop and DRC hold no fill.
+- Timing of the block inside the chip: the models were compared with the block's own netlist, not
+  with flat timing across the chip.
+- The models in the shift mode, and the reset arcs against the block's own bound.
+- The SPEF against sign-off's extraction. The views' SPEF comes from the layout flow's extraction rules,
+  and sign-off extracts again with its own via resistances, so the block's signed-off figures rest on
+  sign-off's parasitics, not on these files.
+- The hand-off SDC's reference pins at the fast corner. They are chosen at slow, while sign-off chooses
+  one for each corner.
+- The inside of the kit's SRAM macros, and glitch power.

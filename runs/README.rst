@@ -218,3 +218,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,516,170 (cells)
      - ``020_whole_signoff_3142db4.rst``
+   * - 21
+     - 4b2585f
+     - hand-off views of run 20's layout, views check passed
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - as run 20
+     - ``021_views_run20.rst``
