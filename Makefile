@@ -8,7 +8,8 @@ include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
 
-.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density
+.PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density \
+  parasitics-compare
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
 # and the ECO stage
@@ -90,6 +91,16 @@ own-checks:
 	python3 scripts/spef_connect.py $(ECO_LAYOUT)/typ_after.spef
 	tools/xcheck.sh
 	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt
+
+# The flow's extraction of the ECO layout against sign-off's, at each corner, in total capacitance and
+# resistance over all nets and over the clock nets. Run 21 found at most 2.7% between them.
+parasitics-compare:
+	python3 scripts/spef_compare.py $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(ECO_LAYOUT)/typ_after.spef \
+	  --def $(ECO_LAYOUT)/6_final.def --tolerance 0.05
+	python3 scripts/spef_compare.py $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_LAYOUT)/after_slow.spef \
+	  --def $(ECO_LAYOUT)/6_final.def --tolerance 0.05
+	python3 scripts/spef_compare.py $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(ECO_LAYOUT)/after_fast.spef \
+	  --def $(ECO_LAYOUT)/6_final.def --tolerance 0.05
 
 # Layer densities of the ECO layout's GDS by the kit's density deck, outside CI. The block carries no
 # metal or active fill, so the deck's minimums fail and only the table is kept; the chip's fill meets them.
