@@ -26,6 +26,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
+# Wire and via parasitics of every step's estimates and of extraction, in place of the platform's
+export LAYER_PARASITICS_FILE = $(DESIGN_FLOW_DIR)/parasitics.tcl
+
 # Floorplan
 # The outline comes from the synthesized netlist (core_size.tcl), 62% full at 1.5:1.
 ifeq ($(CORE_AREA_FILE),)

@@ -21,13 +21,14 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics of the routed wires
 # Extraction drops the router's patches from the database, so the wires are extracted in a session
 # of their own (ECO_STEP extract) or taken from sign-off's files. The kit's rules hold one typical
-# model, and the corners get 12% more and less capacitance, as at sign-off.
+# model, and the corners get 12% more and less capacitance, as at sign-off. Via resistance comes from
+# the database's cut layers, which the parasitics file above sets to the kit's values.
 proc corner_spefs {typical prefix} {
   set source [open $typical]
   set text [read $source]

@@ -15,6 +15,11 @@ set_global_routing_layer_adjustment Metal5 0.05
 # and Metal5, where the trunk's double-width rule applies.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# Estimates on the global routes
+# The repairs of this step time the global routes, which hold their own detours and vias, so their
+# layer values are those of the bare metal rather than the placement estimate's.
+source $::env(DESIGN_FLOW_DIR)/parasitics_global_route.tcl
+
 # Repair buffers into the fences
 # The flow's repairs at this step legalize their new buffers at once, and a cell in no group is
 # pushed out of the exclusive fences. Hold buffers for the SRAM data pins then landed up to 200 um
