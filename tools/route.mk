@@ -13,11 +13,12 @@ export CTS_TOOL_ARGS := -max_skew 0.35 -max_slew 0.16 -no_inverters
 ROUTE_THREADS ?= 8
 ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds eco views power-sources route-scripts
+.PHONY: cts grt route gds eco views power-sources route-scripts parasitics-timing
 
 # The flow does not follow the hooks of its later stages, so the stages after placement are cleared
 # when the content of those scripts changes.
-ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl grt.tcl antenna.tcl fill.tcl config_route.mk) \
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl grt.tcl parasitics_global_route.tcl antenna.tcl \
+  fill.tcl config_route.mk) \
   $(TOOLS_DIR)/route.mk
 ROUTE_STAMP := $(LAYOUT_RESULTS)/route_scripts.sha1
 
@@ -85,3 +86,13 @@ views: gds
 POWER_PITCH ?= 150
 power-sources: $(LAYOUT_RESULTS)/6_final.def
 	python3 $(FLOW_DIR)/power_sources.py $< $(BUILD_DIR)/power_sources.toml --pitch $(POWER_PITCH)
+
+# Clock insertion, skew and worst slacks of a layout on one set of parasitics (scripts/parasitics_timing.tcl)
+# PARASITICS names a SPEF file, or placement or global_routing for the flow's own estimates, and
+# PARASITICS_CORNER the corner. The layout is the ECO database unless LAYOUT_ODB names another.
+LAYOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+PARASITICS_RC_FILES ?= $(FLOW_DIR)/parasitics.tcl $(if $(filter global_routing,$(PARASITICS)),$(FLOW_DIR)/parasitics_global_route.tcl)
+
+parasitics-timing:
+	LAYOUT_ODB=$(LAYOUT_ODB) RC_FILES="$(PARASITICS_RC_FILES)" PARASITICS="$(PARASITICS)" \
+	  PARASITICS_CORNER=$(PARASITICS_CORNER) $(LAYOUT) -threads $(LAYOUT_THREADS) -exit $(PROJECT_DIR)/scripts/parasitics_timing.tcl
