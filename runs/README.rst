@@ -218,3 +218,14 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,516,170 (cells)
      - ``020_whole_signoff_3142db4.rst``
+   * - 21
+     - 8461d75
+     - parasitics compared with sign-off's on run 20's layout; trial tree, routing and ECO on run 20's
+       placement, sign-off slack only
+     - +0.198 (trial)
+     - not measured
+     - +0.109 fast (trial)
+     - not judged
+     - 0 (router, trial)
+     - not measured
+     - ``021_parasitics.rst``
