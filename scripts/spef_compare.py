@@ -105,10 +105,10 @@ def main():
     try:
         reference = read_spef(arguments.reference)
         other = read_spef(arguments.other)
-        shared = set(reference) & set(other)
-        groups = {"all nets": shared}
+        common = set(reference) & set(other)
+        groups = {"all nets": common}
         if arguments.def_path:
-            groups["clock nets"] = clock_nets(arguments.def_path) & shared
+            groups["clock nets"] = clock_nets(arguments.def_path) & common
     except (OSError, SpefError, ValueError, KeyError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
@@ -118,7 +118,7 @@ def main():
         print(f"error: {len(missing)} nets in one file only, such as {missing[0]}", file=sys.stderr)
         return 2
     if missing:
-        print(f"{len(set(reference) - shared)} nets of the reference and {len(set(other) - shared)} of the other "
+        print(f"{len(set(reference) - common)} nets of the reference and {len(set(other) - common)} of the other "
               f"file are left out, such as {missing[0]}")
 
     worst = 0.0
