@@ -49,6 +49,9 @@ switch -- $::env(VIEW) {
     read_corner slow
     read_db $::env(ODB_FILE)
 
+    # Via resistance of the kit, which extraction reads from the cut layers
+    source $::env(LAYER_PARASITICS_FILE)
+
     # Abstract, with every layer that the block uses closed over its area
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 

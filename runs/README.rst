@@ -228,3 +228,14 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - as run 20
      - as run 20
      - ``021_views_run20.rst``
+   * - 22
+     - 8461d75
+     - parasitics compared with sign-off's on run 20's layout; trial tree, routing and ECO on run 20's
+       placement, sign-off slack only
+     - +0.198 (trial)
+     - not measured
+     - +0.109 fast (trial)
+     - not judged
+     - 0 (router, trial)
+     - not measured
+     - ``022_parasitics.rst``
