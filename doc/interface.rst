@@ -124,8 +124,8 @@ Link-layer reports (east), on ``core_clk``, output delay 3.6 ns. They are one-cy
      - The sequence number as received.
    * - ``dll_seq_status``
      - 3
-     - 0 accepted, 1 duplicate, 2 out of sequence, 3 bad LCRC, 4 nullified, 5 malformed, 6 poisoned, 7 framing
-       error.
+     - 0 accepted, 1 duplicate, 2 out of sequence, 3 bad LCRC, 4 nullified, 5 malformed or receiver overflow,
+       6 poisoned, 7 framing error.
    * - ``dll_dllp_valid``, ``dll_dllp_data``
      - 1, 32
      - A received DLLP with a good CRC, its four bytes with the first in bits [31:24]. At most one a cycle,
@@ -172,9 +172,14 @@ sequence number starts at 0 after a core reset. A TLP is
 - malformed if it is otherwise accepted but its length field disagrees with the DWs received, its payload
   exceeds the payload limit, a memory request crosses a 4 KB boundary, or its type is unknown;
 - poisoned if it is otherwise accepted and has EP set;
+- a receiver overflow if it is a non-posted request that would be accepted, malformed or poisoned, but arrives
+  with no non-posted header credit left (see Credits);
 - a framing error if it holds an error symbol or a K symbol other than END or EDB, or has no END.
 
-Malformed and poisoned TLPs advance the expected sequence number, because their LCRC and number were good.
+A receiver overflow is reported with status 5, the code of a malformed TLP. The field's eight codes are all
+taken, and the link layer handles both alike: it acknowledges the TLP, and the TLP does not act. The event
+counters tell the two apart. Malformed, poisoned and overflowing TLPs advance the expected sequence number,
+because their LCRC and number were good.
 A start symbol inside an open packet ends that packet with a framing error and is dropped itself, and the
 rest of a word after a framing error is skipped, so a TLP whose STP falls there, or whose sequence bytes are K
 symbols, gets no report and is counted only. A TLP longer than 1,030 DWs, or ending before three DWs, is a
@@ -204,6 +209,35 @@ Only accepted TLPs act, as the following table gives.
      - Pushed into the receive mailbox, or dropped and counted (``mailbox_full``) when it holds eight.
    * - Larger Cpl, CplD, Msg, MsgD
      - Dropped and counted (``mailbox_large``).
+   * - Non-posted request beyond the credit (receiver overflow)
+     - Dropped and counted (``np_overrun``). It gets no completion and returns no credit, and no request
+       already held is touched.
+
+Back-to-back TLPs
+-----------------
+
+The framer passes at most one beat of four DWs a cycle, while the link brings four DWs of symbols a cycle. A TLP
+of n DWs takes n + 2 DW times on the link (STP and sequence number, LCRC and END) and ceil(n / 4) beats, so a
+TLP of 4k + 1 DWs gains a quarter of a beat on the framer's output and every other length gains nothing. A
+CplD with two data DWs, for example, has five DWs, takes seven DW times and leaves as two beats. Idle time,
+DLLPs and TLPs of 4k + 3 or 4k DWs let the framer catch up.
+
+Posted TLPs are held back by their credits, and a non-posted request of good form has no 4k + 1 length
+(MRd and MRdLk carry no data, CfgWr and IOWr have a 3-DW header and one data DW). Completions are not
+limited by credits, so the bound comes from the bridge: it must keep at most eight requests outstanding at
+the SSD. Their completions carry at most two data DWs and land in the receive mailbox, which holds eight,
+and the ring pops an entry far more slowly than completions arrive, so a ninth outstanding read would be
+lost in the mailbox anyway. The block therefore takes without loss every run of back-to-back TLPs that holds
+at most ten TLPs of 4k + 1 DWs: eight completions and the two posted TLPs that the posted credits allow.
+TLPs reported as malformed, such as an AtomicOp, are left out of this bound.
+
+Beyond the bound a TLP can lose a data beat. That TLP is reported as a framing error (status 7) and counted
+as one (counter 6), and the expected sequence number stays where it was. The rest of the run is then
+reported out of sequence (status 2), or as a framing error where a TLP loses a beat too, and nothing of it
+acts. The link partner replays from the first TLP that was not accepted, and every TLP acts exactly once,
+when it is accepted. With the beat queue of five entries, a run of 5-DW TLPs that starts on an idle link
+loses nothing up to its 13th TLP. The first loss comes with the 14th TLP or later, depending on the symbol
+slot in which the run starts (run 21).
 
 Windows
 -------
@@ -251,20 +285,83 @@ returns the data of those writes.
 Credits
 -------
 
+The link layer advertises the following credits at link up, and the block returns them on ``dll_credit_*``
+as the resource that holds a TLP frees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Advertised
+     - Held by
+   * - Posted header (PH)
+     - 2
+     - a write queue slot
+   * - Posted data (PD)
+     - 32
+     - a write queue slot, 16 per slot
+   * - Non-posted header (NPH)
+     - 127
+     - a pending store entry
+   * - Non-posted data (NPD)
+     - 127
+     - nothing, because the data of a non-posted request is not kept
+   * - Completion header and data
+     - infinite
+     - the receive mailbox (see Back-to-back TLPs)
+
 Every posted TLP (MWr, Msg, MsgD) reported as accepted, malformed or poisoned returns exactly one posted header
 credit and ceil(payload DWs / 4) posted data credits, at most 16. The payload DWs are those the framer passes
 on: the DWs received, but no more than the length field gives, so a malformed TLP that carries more DWs than
 its length field returns the credits of its length field. A stored write returns them when its slot in the write
-queue has drained into the buffer, every other one at once. Every non-posted TLP reported as accepted returns
-one non-posted header credit, and one data credit if it carried data (CfgWr, IOWr), when the tracker takes it
-from the pending store. Malformed or poisoned non-posted TLPs return theirs at once. Duplicates, out of
-sequence, bad LCRC, nullified and framing-error TLPs return nothing, because the link partner consumed no
-credit for them. At most one credit of each header kind is returned a cycle; returns that meet wait a cycle.
+queue has drained into the buffer, every other one at once.
 
-The write queue holds two TLPs of up to 256 bytes, so the link layer advertises 2 posted header credits and 32
-posted data credits. A TLP that arrives while both slots are full is never written. The link partner can only
-send one when it replays a TLP that was already accepted (a duplicate), so nothing is lost; if such a TLP is
-nonetheless accepted it is counted (``queue_overflow``) and dropped. The pending store holds 256 reads.
+The non-posted TLPs are MRd, MRdLk, CfgRd0/1, CfgWr0/1, IORd, IOWr and the AtomicOps (FetchAdd, Swap, CAS),
+which the block reports as malformed. Every non-posted TLP reported as accepted, malformed or poisoned within
+the credit consumes one non-posted header credit, and one data credit if it carries data. An accepted one
+returns them when the tracker takes it from the pending store, a malformed or poisoned one at once.
+
+Duplicates, out of sequence, bad LCRC, nullified and framing-error TLPs return nothing, because the link
+partner consumed no credit for them. At most one credit of each header kind is returned a cycle; returns that
+meet wait a cycle.
+
+The write queue holds two TLPs of up to 256 bytes, hence 2 posted header credits and 32 posted data credits. A
+TLP that arrives while both slots are full is never written. The link partner can only send one when it
+replays a TLP that was already accepted (a duplicate), so nothing is lost; if such a TLP is nonetheless
+accepted it is counted (``queue_overflow``) and dropped.
+
+Non-posted credits
+~~~~~~~~~~~~~~~~~~
+
+A header credit of 127 is the most that PCIe flow control can advertise, since the 8-bit credit counters may
+only lead by half their range. The pending store has 256 entries and the tracker 40, and a read's credit comes
+back as soon as the tracker takes it. A link partner that keeps to the credits therefore has at most 127 reads
+in the pending store, and the store never fills. The data credit is advertised at 127 as well. Every
+non-posted TLP with data takes a header credit with its data credit and returns both, so the data credit can
+never run out first, and the block checks the header credit only. A non-posted TLP with data returns one data
+credit whatever its length. CfgWr and IOWr carry exactly one DW, so that is what the link partner consumed.
+
+A non-posted TLP that arrives with no header credit left is a protocol error of the link partner, and the block
+calls it a receiver overflow. The framer keeps the number of header credits outstanding. It adds one for every
+non-posted TLP that it reports as accepted, malformed or poisoned within the credit, and subtracts one for
+every pulse on ``dll_credit_nph``. A non-posted TLP that would be reported as accepted, malformed or poisoned
+while 127 credits are outstanding, counting the pulses of every cycle before the cycle of its report, is a
+receiver overflow. It is handled as follows:
+
+- its report carries status 5, and ``np_overrun`` (counter 15) counts it, while ``malformed`` does not;
+- the expected sequence number advances past it, so the link layer acknowledges it and it is not replayed;
+- the decoder does not act on it, so it never reaches the pending store and no held request is written over;
+- it returns no credit, so a link partner that counted it keeps one credit fewer until the next link down;
+- it gets no completion, not even an Unsupported Request.
+
+Later TLPs are handled as usual and keep their order. The pending store still refuses a push while it is full
+and counts it in ``np_overrun`` too, but the credit check keeps that from happening.
+
+For example, with ``cpl_ready`` held low the builder stops, the header store fills, and the tracker keeps its
+40 entries loaded and takes no more reads. Once the credit of the last read it took has been returned, 127
+further reads are accepted and wait in the pending store, and the 128th is reported with status 5 and counted
+once. When
+``cpl_ready`` rises again, every accepted read completes as usual and each returns its credit in turn.
 
 AXI port
 --------
@@ -357,7 +454,7 @@ mailbox does nothing, and a counter cleared in the cycle of an event reads 0.
 
 Event counters, by k: 0 bad LCRC, 1 duplicate, 2 out of sequence, 3 nullified, 4 malformed, 5 poisoned,
 6 framing error, 7 bad DLLP CRC, 8 DLLP queue overflow, 9 no window, 10 region overrun, 11 mailbox large,
-12 mailbox full, 13 Unsupported Request, 14 write queue overflow, 15 pending store full, 16 to 19 lane 0 to 3
+12 mailbox full, 13 Unsupported Request, 14 write queue overflow, 15 non-posted overrun, 16 to 19 lane 0 to 3
 overflow, 20 to 23 lane underflow, 24 to 27 lane decode error, 28 deskew error.
 
 Where requests meet
@@ -387,3 +484,6 @@ Where requests meet
        completions, and their completions may interleave.
    * - Receive mailbox full
      - The entry is dropped and ``mailbox_full`` counts it.
+   * - A non-posted request while the pending store holds every credited read
+     - The request is a receiver overflow. It is dropped and counted, and every read already held completes
+       as usual.

@@ -80,13 +80,24 @@ cycle to the framer. On x4 every packet starts on lane 0, so a packet starts in 
 the next expected sequence number, and reports every TLP on ``dll_seq_*`` in the cycle its last beat leaves.
 
 The framer's output carries one beat a cycle, while back-to-back TLPs of 4n + 1 DWs arrive slightly faster
-than that (a 5-DW TLP takes 7 DW times on the link and two beats out). A three-entry beat queue absorbs the
-difference. Writes are held back by the posted credits (two per flow-control loop) and a read takes one
-beat, but completions are not limited by credits. A run of completions with two data DWs (five DWs each)
-fills the queue after a few TLPs. The TLP that overflows it is reported as a framing error and the link
-partner replays it, so only link time is lost. In the bench's completion storm, 32 such completions gave 24
-framing errors and were all accepted after seven replay rounds. Completions answer only the bridge's own
-configuration and register reads, so such a run is not expected in operation.
+than that (a 5-DW TLP takes 7 DW times on the link and two beats out), so each such TLP gains a quarter of a
+beat. A five-entry beat queue absorbs the difference. Writes are held back by the posted credits (two per
+flow-control loop) and a read takes one beat, but completions are not limited by credits. They answer only
+the bridge's own configuration and register reads, and the bridge keeps at most eight of those outstanding,
+because the receive mailbox holds eight entries. The longest run to take is therefore ten 5-DW TLPs, eight
+completions and two posted writes, which gain two and a half beats. One entry is the output register and one
+is kept for the eop beat of the TLP in progress, so three entries are left for the gain. A run of 5-DW
+completions from an idle link passed without loss up to 13 TLPs with five entries, 9 with four and 17 with
+six, while the three entries of the first design lost the 6th (run 21). A TLP that finds no room for a data beat is
+reported as a framing error and the link partner replays it, so a longer run loses only link time.
+
+The framer also keeps the non-posted header credits. The link layer advertises 127, the most that PCIe flow
+control allows, and a read's credit comes back when the tracker takes it from the pending store, so a link
+partner that keeps to the credits never has more than 127 reads in the 256-entry store. The count is checked
+as a TLP's eop beat enters the output register, where its sequence report is made: a non-posted request that
+finds 127 credits outstanding is reported with the malformed code, marked as a receiver overflow for the
+decoder, which drops it without returning a credit, and counted. The check covers the cycle's own credit
+return, so the count at the port is exact. The pending store keeps its own refusal of a push while full.
 
 The decoder matches the address against the eight windows in one cycle and translates it in the next. Writes
 stream into the write queue as buffer lines, realigned and byte-swapped into the buffer's little-endian order.
