@@ -2,8 +2,8 @@
 // symbol time followed by lanes 0 to 2 of the next, so that every TLP DW and LCRC lies whole in one slot and a
 // packet starts in the slot whose second symbol is STP or SDP. A slot walk follows packets across words, the LCRC
 // is checked as a residue built from per-slot partial CRCs, and TLP DWs are realigned so that header DW0 leaves in
-// DW0 of the sop beat. The eop beat carries the verdict and the sequence report, and a three-entry beat queue
-// absorbs the cycles in which a TLP end gives two beats.
+// DW0 of the sop beat. The eop beat carries the verdict and the sequence report, and a beat queue absorbs the
+// cycles in which a TLP end gives two beats.
 module tlp_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -834,7 +834,8 @@ module tlp_framer (
   end
 
   // Beat queue, entry 0 is the output register
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 5;
+  localparam int ROOM_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic         queue_valid [QUEUE_DEPTH];
   logic         queue_sop [QUEUE_DEPTH];
@@ -847,7 +848,9 @@ module tlp_framer (
   logic         lost;
   logic         delivered;
   logic         advance;
-  logic [2:0]   remaining;
+  logic [ROOM_BITS-1:0] remaining;
+  logic [ROOM_BITS-1:0] slot_a;
+  logic [ROOM_BITS-1:0] slot_b;
   logic         drop_a;
   logic         accept_a;
   logic         accept_b;
@@ -867,15 +870,17 @@ module tlp_framer (
   // The abort report of a second TLP in the same word can still find the queue full, and is then dropped and
   // only counted.
   always_comb begin : queue_room
-    remaining = 3'd0;
+    remaining = '0;
     for (int i = 1; i < QUEUE_DEPTH; i++) begin
       if (queue_valid[i]) begin
-        remaining = remaining + 3'd1;
+        remaining = remaining + 1'b1;
       end
     end
-    drop_a = push_a_valid && !push_a_eop && (lost || remaining > 3'(QUEUE_DEPTH - 2));
+    drop_a = push_a_valid && !push_a_eop && (lost || remaining > ROOM_BITS'(QUEUE_DEPTH - 2));
     accept_a = push_a_valid && !drop_a;
-    accept_b = push_b_valid && ((remaining + {2'd0, accept_a}) < 3'(QUEUE_DEPTH));
+    slot_a = remaining;
+    slot_b = remaining + ROOM_BITS'(accept_a);
+    accept_b = push_b_valid && (slot_b < ROOM_BITS'(QUEUE_DEPTH));
     final_status = (lost || drop_a) ? STATUS_FRAMING : first_status;
 
     // Accepted, malformed and poisoned TLPs move the expected number on, decided here without the status encoding
@@ -931,14 +936,14 @@ module tlp_framer (
           queue_keep[i] <= queue_keep[(i+1)%QUEUE_DEPTH];
           queue_status[i] <= queue_status[(i+1)%QUEUE_DEPTH];
           queue_seq[i] <= queue_seq[(i+1)%QUEUE_DEPTH];
-        end else if (accept_a && 3'(i) == remaining) begin
+        end else if (accept_a && ROOM_BITS'(i) == slot_a) begin
           queue_valid[i] <= 1'b1;
           queue_sop[i] <= entry_a_sop;
           queue_eop[i] <= push_a_eop;
           queue_keep[i] <= push_a_keep;
           queue_status[i] <= entry_a_status;
           queue_seq[i] <= entry_a_seq;
-        end else if (accept_b && 3'(i) == remaining + {2'd0, accept_a}) begin
+        end else if (accept_b && ROOM_BITS'(i) == slot_b) begin
           queue_valid[i] <= 1'b1;
           queue_sop[i] <= entry_b_sop;
           queue_eop[i] <= 1'b1;
@@ -956,7 +961,7 @@ module tlp_framer (
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (i < QUEUE_DEPTH - 1 && queue_valid[(i+1)%QUEUE_DEPTH]) begin
         queue_data[i] <= queue_data[(i+1)%QUEUE_DEPTH];
-      end else if (accept_a && 3'(i) == remaining) begin
+      end else if (accept_a && ROOM_BITS'(i) == slot_a) begin
         queue_data[i] <= entry_a_data;
       end else begin
         queue_data[i] <= entry_b_data;
