@@ -213,6 +213,7 @@ module hydroid_rxtl #(
   logic [127:0] tlp_data;
   logic [3:0]   tlp_keep;
   logic [2:0]   tlp_status;
+  logic         tlp_overrun;
   logic         seq_valid;
   logic         dllp_valid;
   logic         count_bad_lcrc;
@@ -224,6 +225,8 @@ module hydroid_rxtl #(
   logic         count_framing;
   logic         count_bad_dllp;
   logic         count_dllp_overflow;
+  logic         count_np_overrun;
+  logic         credit_nph;
 
   tlp_framer u_framer (
     .clk                   (core_clk),
@@ -232,12 +235,14 @@ module hydroid_rxtl #(
     .frame_word_valid      (frame_word_valid),
     .link_aligned          (link_aligned),
     .max_payload_256       (max_payload_256),
+    .credit_nph            (credit_nph),
     .tlp_valid             (tlp_valid),
     .tlp_sop               (tlp_sop),
     .tlp_eop               (tlp_eop),
     .tlp_data              (tlp_data),
     .tlp_keep              (tlp_keep),
     .tlp_status            (tlp_status),
+    .tlp_overrun           (tlp_overrun),
     .dll_seq_valid         (seq_valid),
     .dll_seq_num           (dll_seq_num),
     .dll_seq_status        (dll_seq_status),
@@ -251,7 +256,8 @@ module hydroid_rxtl #(
     .count_poisoned        (count_poisoned),
     .count_framing         (count_framing),
     .count_bad_dllp        (count_bad_dllp),
-    .count_dllp_overflow   (count_dllp_overflow)
+    .count_dllp_overflow   (count_dllp_overflow),
+    .count_np_overrun      (count_np_overrun)
   );
 
   // Decoder
@@ -290,6 +296,7 @@ module hydroid_rxtl #(
     .tlp_data             (tlp_data),
     .tlp_keep             (tlp_keep),
     .tlp_status           (tlp_status),
+    .tlp_overrun          (tlp_overrun),
     .win_base             (win_base),
     .win_pages            (win_pages),
     .win_offset           (win_offset),
@@ -360,7 +367,6 @@ module hydroid_rxtl #(
   logic        hdr_push;
   logic [95:0] hdr_desc;
   logic        hdr_room;
-  logic        credit_nph;
   logic        credit_npd;
 
   pending_store u_pending_store (
@@ -630,8 +636,9 @@ module hydroid_rxtl #(
     .ring_in_reset   (ring_in_reset)
   );
 
-  assign count_pulse = {deskew_error, lane_decode_error, lane_underflow, lane_overflow, pending_full,
-                        count_queue_overflow, count_ur, 1'b0, count_mailbox_large, count_region_overrun,
+  // Counter 15 also takes a push into a full pending store, which the credit check keeps from happening
+  assign count_pulse = {deskew_error, lane_decode_error, lane_underflow, lane_overflow,
+                        count_np_overrun | pending_full, count_queue_overflow, count_ur, 1'b0, count_mailbox_large, count_region_overrun,
                         count_no_window, count_dllp_overflow, count_bad_dllp, count_framing, count_poisoned,
                         count_malformed, count_nullified, count_out_of_sequence, count_duplicate,
                         count_bad_lcrc};

@@ -13,6 +13,7 @@ module req_decoder (
   input  logic [127:0]   tlp_data,
   input  logic [3:0]     tlp_keep,
   input  logic [2:0]     tlp_status,
+  input  logic           tlp_overrun,
 
   input  logic [8*64-1:0] win_base,
   input  logic [8*4-1:0]  win_pages,
@@ -127,6 +128,7 @@ module req_decoder (
   logic [31:0]  mailbox_data1;
   logic [6:0]   payload_dw;
   logic [2:0]   status;
+  logic         overrun;
 
   always_ff @(posedge clk) begin
     if (sop_beat) begin
@@ -148,6 +150,7 @@ module req_decoder (
     end
     if (eop_beat) begin
       status <= tlp_status;
+      overrun <= tlp_overrun;
     end
   end
 
@@ -416,8 +419,8 @@ module req_decoder (
     end else begin
       wr_valid <= line_out | (flush & posted_credit);
       rd_valid <= flush & status_good & is_non_posted;
-      np_drop_nph <= flush & is_non_posted & (status == 3'd5 || status == 3'd6);
-      np_drop_npd <= flush & is_non_posted & has_data & (status == 3'd5 || status == 3'd6);
+      np_drop_nph <= flush & is_non_posted & ~overrun & (status == 3'd5 || status == 3'd6);
+      np_drop_npd <= flush & is_non_posted & has_data & ~overrun & (status == 3'd5 || status == 3'd6);
       mbx_push <= flush & status_good & mailbox_kind & mailbox_fits;
       count_no_window <= flush & status_good & memory_request & ~(window_found & right);
       count_region_overrun <= flush & status_good & memory_request & window_found & right & ~(region_inside & (is_memory_read | length_fits));

@@ -3,7 +3,8 @@
 // packet starts in the slot whose second symbol is STP or SDP. A slot walk follows packets across words, the LCRC
 // is checked as a residue built from per-slot partial CRCs, and TLP DWs are realigned so that header DW0 leaves in
 // DW0 of the sop beat. The eop beat carries the verdict and the sequence report, and a beat queue absorbs the
-// cycles in which a TLP end gives two beats.
+// cycles in which a TLP end gives two beats. A non-posted request that finds no header credit left is turned
+// into a receiver overflow as it enters the output register.
 module tlp_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,12 +12,14 @@ module tlp_framer (
   input  logic         frame_word_valid,
   input  logic         link_aligned,
   input  logic         max_payload_256,
+  input  logic         credit_nph,
   output logic         tlp_valid,
   output logic         tlp_sop,
   output logic         tlp_eop,
   output logic [127:0] tlp_data,
   output logic [3:0]   tlp_keep,
   output logic [2:0]   tlp_status,
+  output logic         tlp_overrun,
   output logic         dll_seq_valid,
   output logic [11:0]  dll_seq_num,
   output logic [2:0]   dll_seq_status,
@@ -30,7 +33,8 @@ module tlp_framer (
   output logic         count_poisoned,
   output logic         count_framing,
   output logic         count_bad_dllp,
-  output logic         count_dllp_overflow
+  output logic         count_dllp_overflow,
+  output logic         count_np_overrun
 );
 
   // Symbols
@@ -179,6 +183,22 @@ module tlp_framer (
       default: known = 1'b0;
     endcase
     return known;
+  endfunction
+
+  // Requests that take a non-posted credit, AtomicOps included although they are malformed here
+  function automatic logic non_posted_type(input logic [7:0] fmt_type);
+    logic request;
+    casez (fmt_type)
+      8'b00?_00000: request = 1'b1;
+      8'b00?_00001: request = 1'b1;
+      8'b0?0_00010: request = 1'b1;
+      8'b0?0_0010?: request = 1'b1;
+      8'b01?_01100: request = 1'b1;
+      8'b01?_01101: request = 1'b1;
+      8'b01?_01110: request = 1'b1;
+      default: request = 1'b0;
+    endcase
+    return request;
   endfunction
 
   // DW count after a one-hot step, from zero for a TLP that started in this word
@@ -622,6 +642,7 @@ module tlp_framer (
   logic [11:0]  class_seq_second;
   logic         class_malformed;
   logic         class_poisoned;
+  logic         class_non_posted;
   logic         class_crc_good;
   logic         class_crc_null;
   logic         class_framing;
@@ -640,6 +661,7 @@ module tlp_framer (
       class_second_abort <= 1'b0;
       class_malformed <= 1'b0;
       class_poisoned <= 1'b0;
+      class_non_posted <= 1'b0;
       class_crc_good <= 1'b0;
       class_crc_null <= 1'b0;
       class_framing <= 1'b0;
@@ -656,6 +678,7 @@ module tlp_framer (
       class_second_abort <= parse_second_abort;
       class_malformed <= malformed;
       class_poisoned <= poisoned;
+      class_non_posted <= first_seen && non_posted_type(first_dw0[31:24]);
       class_crc_good <= crc_good;
       class_crc_null <= crc_null;
       class_framing <= parse_framing;
@@ -840,10 +863,12 @@ module tlp_framer (
   logic         queue_valid [QUEUE_DEPTH];
   logic         queue_sop [QUEUE_DEPTH];
   logic         queue_eop [QUEUE_DEPTH];
+  logic         queue_non_posted [QUEUE_DEPTH];
   logic [3:0]   queue_keep [QUEUE_DEPTH];
   logic [2:0]   queue_status [QUEUE_DEPTH];
   logic [11:0]  queue_seq [QUEUE_DEPTH];
   logic [127:0] queue_data [QUEUE_DEPTH];
+  logic         queue_overrun;
 
   logic         lost;
   logic         delivered;
@@ -859,9 +884,11 @@ module tlp_framer (
   logic         entry_a_sop;
   logic [2:0]   entry_a_status;
   logic [11:0]  entry_a_seq;
+  logic         entry_a_non_posted;
   logic         entry_b_sop;
   logic [2:0]   entry_b_status;
   logic [11:0]  entry_b_seq;
+  logic         entry_b_non_posted;
   logic [127:0] entry_a_data;
   logic [127:0] entry_b_data;
 
@@ -890,9 +917,11 @@ module tlp_framer (
     entry_a_sop = !delivered;
     entry_a_status = push_a_eop ? final_status : STATUS_ACCEPTED;
     entry_a_seq = class_seq_first;
+    entry_a_non_posted = push_a_eop && class_non_posted;
     entry_b_sop = push_b_second || !(delivered || accept_a);
     entry_b_status = push_b_second ? STATUS_FRAMING : final_status;
     entry_b_seq = push_b_second ? class_seq_second : class_seq_first;
+    entry_b_non_posted = !push_b_second && class_non_posted;
     entry_a_data = {push_a_data[3], push_a_data[2], push_a_data[1], push_a_data[0]};
     entry_b_data = {push_b_data[3], push_b_data[2], push_b_data[1], push_b_data[0]};
   end
@@ -917,22 +946,75 @@ module tlp_framer (
     end
   end
 
+  // Non-posted header credits
+  localparam logic [6:0] NP_HEADER_CREDITS = 7'd127;
+
+  logic [6:0]  np_outstanding;
+  logic        load_valid;
+  logic        load_eop;
+  logic        load_non_posted;
+  logic [2:0]  load_status;
+  logic        load_counted;
+  logic        load_overrun;
+  logic        np_taken;
+
+  // The verdict reaches the output register from entry 1 or from either push
+  always_comb begin : output_load
+    load_valid = 1'b0;
+    load_eop = 1'b0;
+    load_non_posted = 1'b0;
+    load_status = STATUS_ACCEPTED;
+    if (queue_valid[1]) begin
+      load_valid = 1'b1;
+      load_eop = queue_eop[1];
+      load_non_posted = queue_non_posted[1];
+      load_status = queue_status[1];
+    end else if (accept_a && slot_a == '0) begin
+      load_valid = 1'b1;
+      load_eop = push_a_eop;
+      load_non_posted = entry_a_non_posted;
+      load_status = entry_a_status;
+    end else if (accept_b && slot_b == '0) begin
+      load_valid = 1'b1;
+      load_eop = 1'b1;
+      load_non_posted = entry_b_non_posted;
+      load_status = entry_b_status;
+    end
+
+    // A return pulsed in this cycle counts for the TLP reported in the next
+    load_counted = load_valid && load_eop && load_non_posted &&
+                   (load_status == STATUS_ACCEPTED || load_status == STATUS_MALFORMED || load_status == STATUS_POISONED);
+    load_overrun = load_counted && (np_outstanding == NP_HEADER_CREDITS) && !credit_nph;
+    np_taken = load_counted && !load_overrun;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      np_outstanding <= 7'd0;
+    end else begin
+      np_outstanding <= np_outstanding + 7'(np_taken) - 7'(credit_nph);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_valid[i] <= 1'b0;
         queue_sop[i] <= 1'b0;
         queue_eop[i] <= 1'b0;
+        queue_non_posted[i] <= 1'b0;
         queue_keep[i] <= 4'b0;
         queue_status[i] <= 3'd0;
         queue_seq[i] <= 12'd0;
       end
+      queue_overrun <= 1'b0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (i < QUEUE_DEPTH - 1 && queue_valid[(i+1)%QUEUE_DEPTH]) begin
           queue_valid[i] <= 1'b1;
           queue_sop[i] <= queue_sop[(i+1)%QUEUE_DEPTH];
           queue_eop[i] <= queue_eop[(i+1)%QUEUE_DEPTH];
+          queue_non_posted[i] <= queue_non_posted[(i+1)%QUEUE_DEPTH];
           queue_keep[i] <= queue_keep[(i+1)%QUEUE_DEPTH];
           queue_status[i] <= queue_status[(i+1)%QUEUE_DEPTH];
           queue_seq[i] <= queue_seq[(i+1)%QUEUE_DEPTH];
@@ -940,6 +1022,7 @@ module tlp_framer (
           queue_valid[i] <= 1'b1;
           queue_sop[i] <= entry_a_sop;
           queue_eop[i] <= push_a_eop;
+          queue_non_posted[i] <= entry_a_non_posted;
           queue_keep[i] <= push_a_keep;
           queue_status[i] <= entry_a_status;
           queue_seq[i] <= entry_a_seq;
@@ -947,12 +1030,19 @@ module tlp_framer (
           queue_valid[i] <= 1'b1;
           queue_sop[i] <= entry_b_sop;
           queue_eop[i] <= 1'b1;
+          queue_non_posted[i] <= entry_b_non_posted;
           queue_keep[i] <= push_b_keep;
           queue_status[i] <= entry_b_status;
           queue_seq[i] <= entry_b_seq;
         end else begin
           queue_valid[i] <= 1'b0;
         end
+      end
+
+      // Receiver overflow, reported with the malformed code
+      queue_overrun <= load_overrun;
+      if (load_overrun) begin
+        queue_status[0] <= STATUS_MALFORMED;
       end
     end
   end
@@ -976,6 +1066,7 @@ module tlp_framer (
   assign tlp_data = queue_data[0];
   assign tlp_keep = queue_keep[0];
   assign tlp_status = queue_status[0];
+  assign tlp_overrun = queue_overrun;
   assign dll_seq_valid = queue_valid[0] && queue_eop[0];
   assign dll_seq_num = queue_seq[0];
   assign dll_seq_status = queue_status[0];
@@ -995,8 +1086,13 @@ module tlp_framer (
   assign count_duplicate = dll_seq_valid && (queue_status[0] == STATUS_DUPLICATE);
   assign count_out_of_sequence = dll_seq_valid && (queue_status[0] == STATUS_OUT_OF_SEQUENCE);
   assign count_nullified = dll_seq_valid && (queue_status[0] == STATUS_NULLIFIED);
-  assign count_malformed = dll_seq_valid && (queue_status[0] == STATUS_MALFORMED);
+  assign count_malformed = dll_seq_valid && (queue_status[0] == STATUS_MALFORMED) && !queue_overrun;
   assign count_poisoned = dll_seq_valid && (queue_status[0] == STATUS_POISONED);
+  assign count_np_overrun = dll_seq_valid && queue_overrun;
   assign count_framing = report_framing;
+
+  // Every credit returned was counted here first
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   !(credit_nph && !np_taken && np_outstanding == 7'd0));
 
 endmodule
