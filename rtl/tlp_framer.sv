@@ -983,7 +983,8 @@ module tlp_framer (
 
     // A return pulsed in this cycle counts for the TLP reported in the next
     load_counted = load_valid && load_eop && load_non_posted &&
-                   (load_status == STATUS_ACCEPTED || load_status == STATUS_MALFORMED || load_status == STATUS_POISONED);
+                   (load_status == STATUS_ACCEPTED || load_status == STATUS_MALFORMED ||
+                    load_status == STATUS_POISONED);
     load_overrun = load_counted && (np_outstanding == NP_HEADER_CREDITS) && !credit_nph;
     np_taken = load_counted && !load_overrun;
   end

@@ -1,8 +1,9 @@
 Run 21: depth of the framer's beat queue
 ========================================
 
-Run 21 is a set of RTL simulations (commit 3dbedc7) that chose the depth of the framer's beat queue for the bound on
-back-to-back TLPs that the interface now states (ten TLPs of 4k + 1 DWs). No synthesis or layout was run.
+Run 21 is a set of RTL simulations (commit 3dbedc7) that chose the depth of the framer's beat queue for the
+bound on back-to-back TLPs that the interface now states (ten TLPs of 4k + 1 DWs). No synthesis or layout was
+run.
 
 Cause
 -----
