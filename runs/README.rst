@@ -239,3 +239,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router, trial)
      - not measured
      - ``022_parasitics.rst``
+   * - 23
+     - 3dbedc7
+     - RTL simulation only (beat queue depth)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``023_beat_queue_depth.rst``
