@@ -1,4 +1,4 @@
-# Core outline from the synthesized netlist: cells and macros fill 62% of a 1.5:1 core
+# Core outline: frozen at RTL freeze, where cells and macros filled 62% of a 1.5:1 core
 source [file dirname [info script]]/scan_cells.tcl
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -56,6 +56,19 @@ set margin_x [expr {21 * $site}]
 set margin_y [expr {3 * $row}]
 set width [expr {ceil($width / $site) * $site}]
 set height [expr {round($width / $aspect / $row) * $row}]
+puts [format "Outline of this netlist at 62%%: core %.2f x %.2f um" $width $height]
+
+# Frozen outline
+# The outline was fixed at RTL freeze (62% of the frozen netlist), and the die area goal holds it. Later
+# RTL fixes and repairs use the room that the goal leaves, so the core is no longer sized from the
+# netlist. It stops here if this netlist would fill the frozen core past 63%.
+set width 3192.48
+set height 2128.14
+set expected [expr {100.0 * ($cell_area * $growth + $macro_area) / ($width * $height)}]
+if {$expected > 63.0} {
+  puts [format "Error: the netlist fills the frozen core to %.1f%% after tree and repair, past 63%%" $expected]
+  exit 1
+}
 set die_x [expr {$width + 2 * $margin_x}]
 set die_y [expr {$height + 2 * $margin_y}]
 
