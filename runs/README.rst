@@ -218,3 +218,14 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,516,170 (cells)
      - ``020_whole_signoff_3142db4.rst``
+   * - 21
+     - f644e54
+     - placer draws 2 to 6 through detailed routing and the ECO stage (scratch), sign-off's slack check on
+       three of them
+     - -0.335 (seed 3, recovery, sign-off); +0.310 and +0.320 (seeds 6 and 5)
+     - -0.67 (seed 3)
+     - +0.007 fast (seed 6, shift)
+     - 1 to 4 (after the step's repairs)
+     - 0 (router, every draw)
+     - not measured
+     - ``021_placer_draws.rst``
