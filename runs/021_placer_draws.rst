@@ -75,9 +75,9 @@ Results
 Routing
 -------
 
-Every draw routed clean. Detailed routing started from 1 to 4 tracks of global overflow in five draws
-and ended with no violation after 10 to 13 passes, and the ECO stage's incremental routing left none
-either. That is the routing margin we can state today: up to 4 tracks over the adjusted capacity when
+Every draw routed clean. Detailed routing started from 1 to 4 tracks of global overflow in five draws,
+found 1,609 to 1,781 violations after its first pass and ended with none, and the ECO stage's incremental
+routing left none either. That is the routing margin we can state today: up to 4 tracks over the adjusted capacity when
 detailed routing starts, in the places listed below, are absorbed by the router. It says nothing about
 a larger count, and the netlist still to come may move the edges.
 
@@ -116,9 +116,12 @@ The route of this net runs straight up the west edge from the port and turns eas
 fences, where no other cell may stand, so the wire between the last cell below the fences and the
 first beyond them is 1,060 um long in seed 3 (700 um in seed 1). The repair at placement, at the global
 route and three times in the ECO each found that wire too slow or too loaded and added a buffer at
-each end, which the legalizer put back beside the fence edges. The buffers named ``load_slew`` 51xxx to
-77xxx on the path come from all of those steps. The ECO's last repair added the 6 to 8 buffers of the
-largest drive on it (seed 3: -0.26 ns before the ECO, -0.82 after), and no setup repair follows it.
+each end, which the legalizer put back beside the fence edges. Of the 30 stacked buffers in seed 3, 2
+come from placement (``load_slew52412`` and ``53825``), 4 from the global-route step (``62015`` to
+``63332``) and the rest from the ECO's three repairs (``64317`` to ``64367``, ``70903`` to ``70918``,
+``77035`` to ``77042``). Read on the ECO's own extraction of the layout before its edits, the recovery
+slack into the synchronizer was +1.423 ns in seed 3 and +1.948 ns in seed 5, and after the ECO -0.300 and
++0.613 ns, so the ECO stage alone cost the path 1.3 to 1.7 ns. No setup repair follows its last repair.
 
 The worst figures of the ECO's report for seeds 3 and 5 belong to the path from ``core_rst_n`` through the
 scan bypass of the synchronizer to ``u_ring.u_core_sync.stage1[0]`` (-0.816 and -0.201 ns). It exists only
@@ -142,8 +145,64 @@ The synchronizer cannot simply move towards the port. Its third stage feeds the 
 north edge with 0.77 ns to spare at slow (seed 3, sign-off's report), and the synchronizer stands where
 the placer puts it for those loads.
 
+Trial: fixed repeaters on the reset wire
+----------------------------------------
+
+A hook after global placement cut ``core_rst_n`` after the port with two ``sg13g2_buf_8`` repeaters held
+from every repair (do-not-touch on both and on the wire between them). One stood at the north-east
+corner of the south-west area, (283.8, 540.6) um, and one just beyond the lane fences and bank 2's band
+strip, (544.7, 614.0) um, so that the only wire that no buffer can split was about 300 um long. Seeds 3
+and 5 were taken through the ECO stage with it. The hook is not committed.
+
+.. list-table:: Trial draws with the reset repeaters
+   :header-rows: 1
+
+   * - Seed
+     - Global route, first / last (tracks)
+     - Detailed routing, first pass / end
+     - ECO stage violations
+     - ECO setup / hold (ns)
+     - Port to synchronizer, recovery slack in the ECO's report (ns)
+     - Sign-off slack check
+   * - 3
+     - 4 / 5
+     - 1,579 / 0
+     - 0
+     - -1.12 / +0.07
+     - +2.686 (committed flow: -0.300)
+     - FAIL, setup -1.090 / hold +0.016
+   * - 5
+     - 2 / 4
+     - 1,704 / 0
+     - 0
+     - +0.18 / +0.10
+     - +1.519 (committed flow: +0.613)
+     - PASS, +0.100 / +0.031
+
+The reset path was mended in both draws, and both still routed clean. Seed 3 failed on another path
+instead, which the committed flow had met in that draw:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -1.0897 ns (at least 0), u_bank0.u_high.u_macro/A_DOUT[46] to
+           u_bank0.rdata[110]$_DFF_P_/D; 2 of 47447 endpoints miss, by 1.102 ns in all
+
+The read data bit leaves the macro at the east end of bank 0's channel and passes through 16 buffers to
+its capture register at (480, 1894) um. Eleven of them stand within 15 um of each other at (773 to 785,
+1803 to 1822) um. All but one were inserted by the ECO's three repairs (``max_cap67215`` to ``67965``,
+``74635`` to ``74664``, ``80523`` to ``80534``), mostly for the capacitance limit of the macro pin. Each
+repair added its buffers in series ahead of the earlier ones and none was taken out, the same stacking
+as on the reset wire, here inside the channel fence. Before the ECO this path was not among the three
+worst of ``core_clk``, the third of which had -0.166 ns. The two repeaters changed the netlist by two
+cells, so every step after placement came out differently, and the stacking landed on this net. Fixing one net therefore does not fix the draws, and the hook was dropped. The cause to work
+on is the repair rounds themselves, above all the three in the ECO stage, which keep adding buffers in
+series where the earlier ones could not be spread out.
+
 Not run
 -------
 
 Sign-off's slack check was not run on seeds 2 and 4, whose build folders were cleared after reading. The
-rest of sign-off was run on none of the draws. No draw was taken past the ECO stage.
+rest of sign-off was run on none of the draws, nor the floorplan check but on seeds 2 and 3 (``make
+check-floorplan``, no misses). No draw was taken past the ECO stage, and the trial's hook was run on
+seeds 3 and 5 only.
