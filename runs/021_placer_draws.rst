@@ -1,11 +1,11 @@
 Run 21: six placer draws through detailed routing and the ECO stage
 ===================================================================
 
-Run 19 left the global route's margin at one placer draw: with the committed settings, five of six draws
-still overflowed by 1 to 4 tracks after the global-route step's repairs, and no draw other than the
+Run 19 left the global route's margin resting on one placer draw. With the committed settings, five of
+six draws still overflowed by 1 to 4 tracks after the global-route step's repairs, and no draw other than the
 default had been taken through detailed routing. This run took draws 2 to 6 of commit f644e54 (the design
 and flow of commit 3142db4, runs 19 and 20) through detailed routing and the ECO stage, read the timing of
-each ECO layout, and ran sign-off's slack check on three of them.
+each ECO layout, and ran sign-off's slack check on each of them.
 
 How the draws were run
 ----------------------
@@ -13,8 +13,8 @@ How the draws were run
 Each draw started from run 20's synthesis (its netlist, outline and first database, copied into an empty
 build folder) and ran ``make gds`` and then ``make eco`` with ``GLOBAL_PLACEMENT_ARGS="-random_seed N"``
 and two or three threads, everything else as committed. Seed 1 is the flow's default and is run 20's
-layout, whose figures are quoted from that run. Seeds 4 and 5 gave run 19's global-route figures for
-the same seeds (1 (1) and 3 (0)), so the draws are the ones run 19 judged.
+layout, whose figures are quoted from that run. Every other draw gave the global-route figures of run
+19's trial Q for the same seed, so these are the draws that run 19 judged.
 
 The overflow figures are tracks over the adjusted capacity from ``5_1_grt.log``: the first full route
 (``GRT-9010`` before its congestion report, or none) and the last full route in ``flow/antenna.tcl``,
@@ -46,7 +46,7 @@ Results
      - 1,720 / 0
      - 0
      - +0.22 / +0.07
-     - not run
+     - PASS, +0.183 / +0.009
    * - 3
      - 1 / 4
      - 1,665 / 0
@@ -58,7 +58,7 @@ Results
      - 1,609 / 0
      - 0
      - +0.11 / +0.10
-     - not run
+     - PASS, +0.114 / +0.054
    * - 5
      - 0 / 3
      - 1,622 / 0
@@ -77,9 +77,9 @@ Routing
 
 Every draw routed clean. Detailed routing started from 1 to 4 tracks of global overflow in five draws,
 found 1,609 to 1,781 violations after its first pass and ended with none, and the ECO stage's incremental
-routing left none either. That is the routing margin we can state today: up to 4 tracks over the adjusted capacity when
-detailed routing starts, in the places listed below, are absorbed by the router. It says nothing about
-a larger count, and the netlist still to come may move the edges.
+routing left none either. That is the routing margin we can state today. Up to 4 tracks over the
+adjusted capacity when detailed routing starts, in the places listed below, are absorbed by the router.
+It says nothing about a larger count, and the netlist still to come may move the edges.
 
 The last edges (``congestion_final.rpt``) lay in the same few places as in run 19:
 
@@ -137,9 +137,11 @@ sign-off's slack check on seed 3's ECO layout fails on it.
            u_core_reset.stage2$_DFF_PN0_/RESET_B; 2 of 228 endpoints miss, by 0.6695 ns in all
    figures: period_ns=8 setup_slack_ns=-0.33475 hold_slack_ns=0.021697
 
-The same check passed on seeds 5 and 6 (setup +0.320 and +0.310 ns, hold +0.054 and +0.007 ns). Seed 6's
-hold figure is a write-queue scan shift path at fast (``g_line[13]`` into ``g_line[8]`` of slot 1, bit
-132), the same kind of path as run 20's +0.030 ns.
+The same check passed on seeds 2, 4, 5 and 6, with setup +0.114 to +0.320 ns and hold +0.007 to +0.054
+ns. The worst setup paths of seeds 2 and 4 run from the AXI port's write pointer to bank 2's and bank 3's
+pin registers. The thinnest hold figures, +0.007 ns in seed 6 and +0.009 ns in seed 2, are write-queue
+scan shift paths at fast (seed 6: ``g_line[13]`` into ``g_line[8]`` of slot 1, bit 132), the same kind of
+path as run 20's +0.030 ns.
 
 The synchronizer cannot simply move towards the port. Its third stage feeds the AXI ready outputs on the
 north edge with 0.77 ns to spare at slow (seed 3, sign-off's report), and the synchronizer stands where
@@ -202,7 +204,7 @@ series where the earlier ones could not be spread out.
 Not run
 -------
 
-Sign-off's slack check was not run on seeds 2 and 4, whose build folders were cleared after reading. The
-rest of sign-off was run on none of the draws, nor the floorplan check but on seeds 2 and 3 (``make
-check-floorplan``, no misses). No draw was taken past the ECO stage, and the trial's hook was run on
+The rest of sign-off was run on none of the draws, nor the floorplan check but on seeds 2 and 3 (``make
+check-floorplan``, no misses). Seeds 2 and 4 were built twice, since their first folders had been cleared
+before the slack check, and gave the same figures both times. No draw was taken past the ECO stage, and the trial's hook was run on
 seeds 3 and 5 only.

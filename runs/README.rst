@@ -221,8 +221,8 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
    * - 21
      - f644e54
      - placer draws 2 to 6 through detailed routing and the ECO stage (scratch), sign-off's slack check on
-       three of them; a trial of reset repeaters on two draws
-     - -0.335 (seed 3, recovery, sign-off); +0.310 and +0.320 (seeds 6 and 5)
+       each; a trial of reset repeaters on two draws
+     - -0.335 (seed 3, recovery, sign-off); +0.114 to +0.320 (seeds 2, 4, 5, 6)
      - -0.67 (seed 3)
      - +0.007 fast (seed 6, shift)
      - 1 to 4 (after the step's repairs)
