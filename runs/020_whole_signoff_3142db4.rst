@@ -1,5 +1,5 @@
 Run 20: whole sign-off of commit 3142db4, SIGNOFF PASS
-=====================================================
+======================================================
 
 Commit 3142db4 has run 19's design and flow (commit 08501a7) with an empty ``signoff/pending`` and the own
 checks reading sign-off's parasitics by default (commit 70c80d3), and run 19's documents. It was cloned into

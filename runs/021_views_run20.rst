@@ -1,5 +1,5 @@
 Run 21: hand-off views of run 20's layout and their check
-========================================================
+=========================================================
 
 ``make views VIEW_THREADS=2 EQUIV_THREADS=2`` at commit 4b2585f, on a copy of run 20's build folder (the ECO
 layout of commit 3142db4). It wrote the GDS, the LEF, the Liberty model and the SPEF at slow, typical and

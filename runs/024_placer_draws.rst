@@ -1,5 +1,5 @@
 Run 24: six placer draws through detailed routing and the ECO stage
-=================================================================
+===================================================================
 
 Run 19 left the global route's margin resting on one placer draw. With the committed settings, five of
 six draws still overflowed by 1 to 4 tracks after the global-route step's repairs, and no draw other than the
