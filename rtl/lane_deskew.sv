@@ -136,11 +136,16 @@ module lane_deskew (
   // Lane packers and word queues of {marker, symbol}
   // Every lane starts its first word at its first marker, and every lane carries the same number of
   // data symbols from one marker to the next, so word boundaries stay on the same columns in all lanes.
+  // Six words a lane. After a lane restart at -600 ppm with 8 ns of skew and the longest SKP interval,
+  // the other lanes hold up to 21 symbols while the search waits for the restarted lane's marker, and
+  // six words with the residue hold 27.
+  localparam int QUEUE_WORDS = 6;
+
   logic [29:0] residue [0:3];
   logic [1:0]  residue_count [0:3];
-  logic [39:0] word_queue [0:3][0:3];
-  logic [1:0]  queue_write [0:3];
-  logic [1:0]  queue_read;
+  logic [39:0] word_queue [0:3][0:QUEUE_WORDS-1];
+  logic [2:0]  queue_write [0:3];
+  logic [2:0]  queue_read;
   logic [2:0]  queue_count [0:3];
   logic [3:0]  armed;
   logic        aligned;
@@ -201,7 +206,7 @@ module lane_deskew (
       pop = pop && (queue_count[lane] != 3'd0);
     end
     for (int lane = 0; lane < 4; lane++) begin
-      overrun[lane] = push[lane] && !pop && (queue_count[lane] == 3'd4);
+      overrun[lane] = push[lane] && !pop && (queue_count[lane] == 3'(QUEUE_WORDS));
     end
     mismatch = 1'b0;
     for (int t = 0; t < 4; t++) begin
@@ -242,11 +247,15 @@ module lane_deskew (
     end else begin
       aligned <= aligned || (&armed_next);
       armed <= armed_next;
-      queue_read <= queue_read + 2'(pop);
+      if (pop) begin
+        queue_read <= (queue_read == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_read + 3'd1;
+      end
       for (int lane = 0; lane < 4; lane++) begin
         residue[lane] <= push[lane] ? merged[lane][69:40] : merged[lane][29:0];
         residue_count[lane] <= merged_count[lane][1:0];
-        queue_write[lane] <= queue_write[lane] + 2'(push[lane]);
+        if (push[lane]) begin
+          queue_write[lane] <= (queue_write[lane] == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_write[lane] + 3'd1;
+        end
         queue_count[lane] <= queue_count[lane] + 3'(push[lane]) - 3'(pop);
       end
     end
