@@ -75,9 +75,20 @@ buffer never more than two words off half. Overflow and underflow are counted, n
 
 The deskew stage removes ordered sets symbol by symbol, aligns the four lanes on the COM of TS1, TS2 and SKP
 ordered sets, absorbs up to 8 ns (one word) of lane skew plus the buffers' slips, and hands 16 symbols a
-cycle to the framer. On x4 every packet starts on lane 0, so a packet starts in one of four symbol times of a
-16-symbol word. The framer realigns each TLP so its header starts in DW0, checks LCRC and the DLLP CRC, keeps
-the next expected sequence number, and reports every TLP on ``dll_seq_*`` in the cycle its last beat leaves.
+cycle to the framer.
+
+Each lane's deskew queue holds six words and up to three symbols of residue, 27 symbols in all. The
+deepest need comes after a lane restart at -600 ppm. The running lanes then sit near the low end of their
+buffers' band, because they only insert SKP symbols, while the restarted lane starts reading at six words
+and trails them by the difference on top of the skew. Until its marker arrives the other lanes keep every
+symbol after theirs. With 8 ns of skew and SKP ordered sets at the longest interval they held up to 21
+symbols (run 21, bench ``ppm_slow`` with a probe of the queue fill), so the margin is 6 symbols. At +600 ppm
+the peak was 16. The bench restarts the latest lane with a word of extra delay as well, which overflows a
+queue with less than a word to spare.
+
+On x4 every packet starts on lane 0, so a packet starts in one of four symbol times of a 16-symbol word.
+The framer realigns each TLP so its header starts in DW0, checks LCRC and the DLLP CRC, keeps the next
+expected sequence number, and reports every TLP on ``dll_seq_*`` in the cycle its last beat leaves.
 
 The framer's output carries one beat a cycle, while back-to-back TLPs of 4n + 1 DWs arrive slightly faster
 than that (a 5-DW TLP takes 7 DW times on the link and two beats out). A three-entry beat queue absorbs the
@@ -413,7 +424,8 @@ from this specification and ``doc/interface.rst``. Its runs are listed in the RE
 RTL freeze
 ----------
 
-The RTL is frozen at commit a9b8855, the last change to ``rtl/``. The first full pass to GDS and the sign-off
-runs on it (runs 6 to 9) called for no further RTL change: every path met after repair, the structure and
-crossing checks passed, and the one gate-level failure came from the bench. From here on an RTL change
-needs a reason from a report, a review or a failing test, and its commit message names it.
+The RTL was frozen at commit a9b8855. The first full pass to GDS and the sign-off runs on it (runs 6 to 9)
+called for no further RTL change: every path met after repair, the structure and crossing checks passed,
+and the one gate-level failure came from the bench. From there on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names it. The one such change since is commit
+c169dfc, which deepened the deskew queue after the bench's lane restarts overflowed it (run 21).

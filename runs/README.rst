@@ -218,3 +218,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router and kit deck)
      - 2,516,170 (cells)
      - ``020_whole_signoff_3142db4.rst``
+   * - 21
+     - c169dfc
+     - bench only (deskew queue of six words)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``021_deskew_restart.rst``
