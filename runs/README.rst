@@ -260,3 +260,13 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - 0 (router, every draw)
      - not measured
      - ``024_placer_draws.rst``
+   * - 25
+     - c169dfc
+     - bench only (deskew queue of six words)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``025_deskew_restart.rst``
