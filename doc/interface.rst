@@ -58,6 +58,13 @@ across a core reset is abandoned by both sides.
 No port accepts a transfer while the logic behind it is in reset. The first cycle in which a port may accept
 a transfer after ``core_rst_n`` rises is the third ``core_clk`` edge after release.
 
+After ``rx_rst_nN`` rises, lane N ignores its PIPE inputs until both sides of its elastic buffer have restarted.
+Counting the ``rx_clkN`` edges from the first one that samples ``rx_rst_nN`` high as edge 1, the lane takes
+its first word (data, K flags, ``pipe_rxN_valid`` and ``pipe_rxN_status``) at edge 10. The restart handshake
+crosses into ``core_clk`` and back through two synchronizers, and each can take one cycle more when its input
+changes close to a sampling edge, so the first word may also be the one at edge 11 or 12, never one before edge
+10. This holds for a lane reset alone, with ``core_clk`` running and ``core_rst_n`` high.
+
 Ports
 -----
 
