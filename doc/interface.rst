@@ -191,6 +191,21 @@ TLP whose DWs all arrived. The framing-error counter counts each 16-symbol word 
 framing error, so one damaged TLP can count more than once (its abort, then its END seen outside a packet),
 and two errors in one word count once. A TLP that goes unreported is never acknowledged, so the link
 partner replays it.
+
+Reports keep a fixed distance from the wire. The framer takes the deskewed stream as 16-symbol words, one a
+cycle, and passes each TLP on in beats of four DWs of header and payload (no more DWs than its length field
+gives), header DW0 first. A beat is ready after the word that completes it, except the TLP's last beat, which is
+ready after the word that holds its END even when its DWs arrived earlier. Beats leave one a cycle in the order
+they became ready, each two cycles after its word or one cycle after the beat before it, whichever is later,
+and a TLP is reported with its last beat. A DLLP is reported one cycle after the word that holds its END. So
+with nothing waiting, a TLP is reported one cycle after a DLLP that ends in the same word would be.
+
+For example, take a CplD with one data DW (four DWs, one beat) whose DWs fill one word and whose LCRC and END
+lie in the next. Its beat waits for the END's word. A CplD with two data DWs that ends just before it, with
+both of its beats in its last word, is reported one cycle before it and does not delay it. Where the word
+boundaries fall in the symbol stream depends on the lanes' alignment and is not seen at the ports, so a
+testbench checks these times for each of the four possible boundaries.
+
 Only accepted TLPs act, as the following table gives.
 
 .. list-table::
