@@ -11,8 +11,8 @@ include tools/equiv.mk
 .PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
-# and the ECO stage
-ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check
+# and the ECO stage, then the mutants
+ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check mutants
 
 # Bench, coverage and design checks of the sign-off command
 bench:
