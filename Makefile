@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
+include formal/proofs.mk
 
 .PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density
 

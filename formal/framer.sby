@@ -1,0 +1,29 @@
+[tasks]
+first_present
+first_present_low
+
+[options]
+first_present: mode prove
+first_present: depth 2
+first_present_low: mode bmc
+first_present_low: depth 12
+first_present_low: expect fail
+
+[engines]
+first_present: smtbmc z3
+first_present_low: abc bmc3
+
+[script]
+first_present: read_slang tlp_framer.sv tlp_framer_dllp.sv tlp_framer_first_present.sv framer_miter.sv --top framer_miter
+first_present_low: read_slang tlp_framer.sv tlp_framer_dllp.sv tlp_framer_first_present_low.sv framer_miter.sv --top framer_miter
+prep -top framer_miter
+memory_map
+flatten
+zinit -all
+
+[files]
+../build/formal/tlp_framer.sv
+../rtl/tlp_framer_dllp.sv
+framer_miter.sv
+first_present: ../build/formal/tlp_framer_first_present.sv
+first_present_low: ../build/formal/tlp_framer_first_present_low.sv
