@@ -8,13 +8,14 @@ include tools/tools.mk
 include tools/route.mk
 include tools/equiv.mk
 include tools/views.mk
+include formal/proofs.mk
 
 .PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density \
   views-check parasitics-compare
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
-# and the ECO stage
-ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check
+# and the ECO stage, then the mutants
+ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check mutants
 
 # Bench, coverage and design checks of the sign-off command
 bench:

@@ -58,6 +58,13 @@ across a core reset is abandoned by both sides.
 No port accepts a transfer while the logic behind it is in reset. The first cycle in which a port may accept
 a transfer after ``core_rst_n`` rises is the third ``core_clk`` edge after release.
 
+After ``rx_rst_nN`` rises, lane N ignores its PIPE inputs until both sides of its elastic buffer have restarted.
+Counting the ``rx_clkN`` edges from the first one that samples ``rx_rst_nN`` high as edge 1, the lane takes
+its first word (data, K flags, ``pipe_rxN_valid`` and ``pipe_rxN_status``) at edge 10. The restart handshake
+crosses into ``core_clk`` and back through two synchronizers, and each can take one cycle more when its input
+changes close to a sampling edge, so the first word may also be the one at edge 11 or 12, never one before edge
+10. This holds for a lane reset alone, with ``core_clk`` running and ``core_rst_n`` high.
+
 Ports
 -----
 
@@ -189,6 +196,21 @@ TLP whose DWs all arrived. The framing-error counter counts each 16-symbol word 
 framing error, so one damaged TLP can count more than once (its abort, then its END seen outside a packet),
 and two errors in one word count once. A TLP that goes unreported is never acknowledged, so the link
 partner replays it.
+
+Reports keep a fixed distance from the wire. The framer takes the deskewed stream as 16-symbol words, one a
+cycle, and passes each TLP on in beats of four DWs of header and payload (no more DWs than its length field
+gives), header DW0 first. A beat is ready after the word that completes it, except the TLP's last beat, which is
+ready after the word that holds its END even when its DWs arrived earlier. Beats leave one a cycle in the order
+they became ready, each two cycles after its word or one cycle after the beat before it, whichever is later,
+and a TLP is reported with its last beat. A DLLP is reported one cycle after the word that holds its END. So
+with nothing waiting, a TLP is reported one cycle after a DLLP that ends in the same word would be.
+
+For example, take a CplD with one data DW (four DWs, one beat) whose DWs fill one word and whose LCRC and END
+lie in the next. Its beat waits for the END's word. A CplD with two data DWs that ends just before it, with
+both of its beats in its last word, is reported one cycle before it and does not delay it. Where the word
+boundaries fall in the symbol stream depends on the lanes' alignment and is not seen at the ports, so a
+testbench checks these times for each of the four possible boundaries.
+
 Only accepted TLPs act, as the following table gives.
 
 .. list-table::
