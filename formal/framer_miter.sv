@@ -5,10 +5,11 @@ module framer_miter (
   input  logic [143:0] frame_word,
   input  logic         frame_word_valid,
   input  logic         link_aligned,
-  input  logic         max_payload_256
+  input  logic         max_payload_256,
+  input  logic         credit_nph
 );
 
-  localparam int WIDTH = 1 + 1 + 1 + 128 + 4 + 3 + 1 + 12 + 3 + 1 + 32 + 9;
+  localparam int WIDTH = 1 + 1 + 1 + 128 + 4 + 3 + 1 + 1 + 12 + 3 + 1 + 32 + 10;
 
   logic [WIDTH-1:0] design_outputs;
   logic [WIDTH-1:0] mutant_outputs;
@@ -20,26 +21,29 @@ module framer_miter (
     .frame_word_valid      (frame_word_valid),
     .link_aligned          (link_aligned),
     .max_payload_256       (max_payload_256),
+    .credit_nph            (credit_nph),
     .tlp_valid             (design_outputs[0]),
     .tlp_sop               (design_outputs[1]),
     .tlp_eop               (design_outputs[2]),
     .tlp_data              (design_outputs[130:3]),
     .tlp_keep              (design_outputs[134:131]),
     .tlp_status            (design_outputs[137:135]),
-    .dll_seq_valid         (design_outputs[138]),
-    .dll_seq_num           (design_outputs[150:139]),
-    .dll_seq_status        (design_outputs[153:151]),
-    .dll_dllp_valid        (design_outputs[154]),
-    .dll_dllp_data         (design_outputs[186:155]),
-    .count_bad_lcrc        (design_outputs[187]),
-    .count_duplicate       (design_outputs[188]),
-    .count_out_of_sequence (design_outputs[189]),
-    .count_nullified       (design_outputs[190]),
-    .count_malformed       (design_outputs[191]),
-    .count_poisoned        (design_outputs[192]),
-    .count_framing         (design_outputs[193]),
-    .count_bad_dllp        (design_outputs[194]),
-    .count_dllp_overflow   (design_outputs[195])
+    .tlp_overrun           (design_outputs[138]),
+    .dll_seq_valid         (design_outputs[139]),
+    .dll_seq_num           (design_outputs[151:140]),
+    .dll_seq_status        (design_outputs[154:152]),
+    .dll_dllp_valid        (design_outputs[155]),
+    .dll_dllp_data         (design_outputs[187:156]),
+    .count_bad_lcrc        (design_outputs[188]),
+    .count_duplicate       (design_outputs[189]),
+    .count_out_of_sequence (design_outputs[190]),
+    .count_nullified       (design_outputs[191]),
+    .count_malformed       (design_outputs[192]),
+    .count_poisoned        (design_outputs[193]),
+    .count_framing         (design_outputs[194]),
+    .count_bad_dllp        (design_outputs[195]),
+    .count_dllp_overflow   (design_outputs[196]),
+    .count_np_overrun      (design_outputs[197])
   );
 
   tlp_framer_mutant u_mutant (
@@ -49,26 +53,29 @@ module framer_miter (
     .frame_word_valid      (frame_word_valid),
     .link_aligned          (link_aligned),
     .max_payload_256       (max_payload_256),
+    .credit_nph            (credit_nph),
     .tlp_valid             (mutant_outputs[0]),
     .tlp_sop               (mutant_outputs[1]),
     .tlp_eop               (mutant_outputs[2]),
     .tlp_data              (mutant_outputs[130:3]),
     .tlp_keep              (mutant_outputs[134:131]),
     .tlp_status            (mutant_outputs[137:135]),
-    .dll_seq_valid         (mutant_outputs[138]),
-    .dll_seq_num           (mutant_outputs[150:139]),
-    .dll_seq_status        (mutant_outputs[153:151]),
-    .dll_dllp_valid        (mutant_outputs[154]),
-    .dll_dllp_data         (mutant_outputs[186:155]),
-    .count_bad_lcrc        (mutant_outputs[187]),
-    .count_duplicate       (mutant_outputs[188]),
-    .count_out_of_sequence (mutant_outputs[189]),
-    .count_nullified       (mutant_outputs[190]),
-    .count_malformed       (mutant_outputs[191]),
-    .count_poisoned        (mutant_outputs[192]),
-    .count_framing         (mutant_outputs[193]),
-    .count_bad_dllp        (mutant_outputs[194]),
-    .count_dllp_overflow   (mutant_outputs[195])
+    .tlp_overrun           (mutant_outputs[138]),
+    .dll_seq_valid         (mutant_outputs[139]),
+    .dll_seq_num           (mutant_outputs[151:140]),
+    .dll_seq_status        (mutant_outputs[154:152]),
+    .dll_dllp_valid        (mutant_outputs[155]),
+    .dll_dllp_data         (mutant_outputs[187:156]),
+    .count_bad_lcrc        (mutant_outputs[188]),
+    .count_duplicate       (mutant_outputs[189]),
+    .count_out_of_sequence (mutant_outputs[190]),
+    .count_nullified       (mutant_outputs[191]),
+    .count_malformed       (mutant_outputs[192]),
+    .count_poisoned        (mutant_outputs[193]),
+    .count_framing         (mutant_outputs[194]),
+    .count_bad_dllp        (mutant_outputs[195]),
+    .count_dllp_overflow   (mutant_outputs[196]),
+    .count_np_overrun      (mutant_outputs[197])
   );
 
   // Outputs and the strengthening below are checked as one property, so that the prover can use the whole
@@ -84,6 +91,23 @@ module framer_miter (
 
   // Strengthening for induction: every register of the two copies is equal, and a first TLP is present
   // in the classification stage whenever anything of one is there. A second TLP needs a first one.
+  // Beat queue as deep as the framer's
+  localparam int QUEUE_DEPTH = 5;
+
+  logic [QUEUE_DEPTH-1:0] queue_related;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    assign queue_related[i] =
+      u_design.queue_valid[i] == u_mutant.queue_valid[i] &&
+      u_design.queue_sop[i] == u_mutant.queue_sop[i] &&
+      u_design.queue_eop[i] == u_mutant.queue_eop[i] &&
+      u_design.queue_non_posted[i] == u_mutant.queue_non_posted[i] &&
+      u_design.queue_keep[i] == u_mutant.queue_keep[i] &&
+      u_design.queue_status[i] == u_mutant.queue_status[i] &&
+      u_design.queue_seq[i] == u_mutant.queue_seq[i] &&
+      u_design.queue_data[i] == u_mutant.queue_data[i];
+  end
+
   assign state_related =
     u_design.class_crc_good == u_mutant.class_crc_good &&
     u_design.class_crc_null == u_mutant.class_crc_null &&
@@ -94,6 +118,7 @@ module framer_miter (
     u_design.class_keep == u_mutant.class_keep &&
     u_design.class_last == u_mutant.class_last &&
     u_design.class_malformed == u_mutant.class_malformed &&
+    u_design.class_non_posted == u_mutant.class_non_posted &&
     u_design.class_own == u_mutant.class_own &&
     u_design.class_own_second == u_mutant.class_own_second &&
     u_design.class_poisoned == u_mutant.class_poisoned &&
@@ -113,6 +138,7 @@ module framer_miter (
     u_design.hold_last == u_mutant.hold_last &&
     u_design.last_symbol == u_mutant.last_symbol &&
     u_design.lost == u_mutant.lost &&
+    u_design.np_outstanding == u_mutant.np_outstanding &&
     u_design.parse_dllp_valid == u_mutant.parse_dllp_valid &&
     u_design.parse_first_end == u_mutant.parse_first_end &&
     u_design.parse_first_open == u_mutant.parse_first_open &&
@@ -127,6 +153,7 @@ module framer_miter (
     u_design.parse_start_second == u_mutant.parse_start_second &&
     u_design.parse_start_slot == u_mutant.parse_start_slot &&
     u_design.parse_valid == u_mutant.parse_valid &&
+    u_design.queue_overrun == u_mutant.queue_overrun &&
     u_design.report_framing == u_mutant.report_framing &&
     u_design.walk_count == u_mutant.walk_count &&
     u_design.walk_seq == u_mutant.walk_seq &&
@@ -158,27 +185,7 @@ module framer_miter (
     u_design.parse_index[3] == u_mutant.parse_index[3] &&
     u_design.parse_dllp[0] == u_mutant.parse_dllp[0] &&
     u_design.parse_dllp[1] == u_mutant.parse_dllp[1] &&
-    u_design.queue_data[0] == u_mutant.queue_data[0] &&
-    u_design.queue_data[1] == u_mutant.queue_data[1] &&
-    u_design.queue_data[2] == u_mutant.queue_data[2] &&
-    u_design.queue_eop[0] == u_mutant.queue_eop[0] &&
-    u_design.queue_eop[1] == u_mutant.queue_eop[1] &&
-    u_design.queue_eop[2] == u_mutant.queue_eop[2] &&
-    u_design.queue_keep[0] == u_mutant.queue_keep[0] &&
-    u_design.queue_keep[1] == u_mutant.queue_keep[1] &&
-    u_design.queue_keep[2] == u_mutant.queue_keep[2] &&
-    u_design.queue_seq[0] == u_mutant.queue_seq[0] &&
-    u_design.queue_seq[1] == u_mutant.queue_seq[1] &&
-    u_design.queue_seq[2] == u_mutant.queue_seq[2] &&
-    u_design.queue_sop[0] == u_mutant.queue_sop[0] &&
-    u_design.queue_sop[1] == u_mutant.queue_sop[1] &&
-    u_design.queue_sop[2] == u_mutant.queue_sop[2] &&
-    u_design.queue_status[0] == u_mutant.queue_status[0] &&
-    u_design.queue_status[1] == u_mutant.queue_status[1] &&
-    u_design.queue_status[2] == u_mutant.queue_status[2] &&
-    u_design.queue_valid[0] == u_mutant.queue_valid[0] &&
-    u_design.queue_valid[1] == u_mutant.queue_valid[1] &&
-    u_design.queue_valid[2] == u_mutant.queue_valid[2] &&
+    &queue_related &&
     u_design.u_dllp.queue_data[0] == u_mutant.u_dllp.queue_data[0] &&
     u_design.u_dllp.queue_data[1] == u_mutant.u_dllp.queue_data[1] &&
     u_design.u_dllp.queue_data[2] == u_mutant.u_dllp.queue_data[2] &&

@@ -8,7 +8,7 @@ FORMAL_DIR := build/formal
 $(FORMAL_DIR)/tlp_framer.sv: rtl/tlp_framer.sv
 	mkdir -p $(FORMAL_DIR)
 	sed -e '/^ *assert property/,/;$$/d' $< > $@
-	test $$(diff $< $@ | grep -c '^<') -eq 2
+	test $$(diff $< $@ | grep -c '^<') -eq 4
 
 $(FORMAL_DIR)/tlp_framer_first_present.sv: rtl/tlp_framer.sv
 	mkdir -p $(FORMAL_DIR)
