@@ -39,6 +39,11 @@ proc read_mode {mode drivers} {
     }
   }
   close $target
+
+  # The views are of the chip's modes, so the layout flow's SCAN_PORTS_FREE is dropped here. With it
+  # the test ports stay open in func, and the scan bypass of the reset synchronizers then gives the
+  # model arcs from the reset ports and scan_mode to every reset-gated output.
+  unset -nocomplain ::env(SCAN_PORTS_FREE)
   set ::clock_tree_built 1
   read_sdc $copy
   file delete $copy
