@@ -30,27 +30,31 @@ place-timing: $(LAYOUT_RESULTS)/3_place.odb
 	  > $(LAYOUT_DIR)/place_timing.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place_timing.log; exit 1; }
 	grep "^placed setup" $(LAYOUT_DIR)/place_timing.log
 
-# Equivalence of the last netlist of the flow to the RTL
+# Equivalence of the placed netlist to the synthesized one, register by register
+# The proof of the RTL against a netlist (equiv-synth, equiv-layout) ends without an answer since the
+# deskew queue became six words deep (commit c169dfc), so CI takes the RTL comparison from the sign-off command's
+# equivalence check on the routed layout (route-check) and keeps this one for the placed netlist.
 PLACED_NETLIST := $(LAYOUT_RESULTS)/3_place.odb.v
 
 $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_FLOW) $(LAYOUT_KEEP) 3_place.odb.v > $(LAYOUT_DIR)/place_netlist.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place_netlist.log; exit 1; }
 
 equiv-place: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory equiv-layout NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv-paired NETLIST=$(PLACED_NETLIST)
 
 # Constraints and taps on the placed design
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Routed layout in CI: a router DRC violation or a negative slack fails unless signoff/pending names it
+# Routed layout in CI: a router DRC violation, a negative slack or a netlist that differs from the RTL fails
+# unless signoff/pending names it
 ROUTE_DRC_REPORT := $(subst /results/,/reports/,$(LAYOUT_RESULTS))/5_route_drc.rpt
 
 route-check:
 	$(MAKE) gds
 	$(MAKE) eco
 	python3 scripts/route_drc.py $(ROUTE_DRC_REPORT) $(dir $(LAYOUT_RESULTS))eco/eco_drc.rpt
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only routing,slack -j $(SIGNOFF_JOBS) --out build/signoff/route
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --only routing,slack,equiv -j $(SIGNOFF_JOBS) --out build/signoff/route
 
 # The README's picture, from the ECO layout (ImageMagick reduces it)
 doc-picture:
