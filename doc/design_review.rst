@@ -275,3 +275,82 @@ against the requirements and the plan in the same way, with concrete cases worke
      - sign-off slack on run 8's ECO layout: output setup in ``func`` at slow +0.962 ns
        (``u_core_reset.stage3`` to ``axi_awready``), output hold +0.647 ns at slow. The last gates before
        the AXI outputs lie up to 510 um from their pins (median 256 um) in run 8's ECO layout
+
+Closure review
+--------------
+
+After the whole sign-off of run 20, its records, the README and the plan were read again for margins that
+the flow does not see for itself and for behaviour that no document fixes. The findings and what settled
+them are below. The RTL changes came first (commits 77b0c0f and c169dfc), so that one layout, run 26's,
+closes them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Routing rested on one placer draw. Five of six draws left 1 to 4 tracks over the adjusted capacity
+       after the global-route step's repairs, and only the default had been routed in detail.
+     - medium
+     - None needed in the floorplan. Other draws were taken through detailed routing and the ECO stage.
+     - run 24: draws 2 to 6 of the run 20 flow, 0 router violations each. Run 27: draws 2 and 3 of run 26's
+       commit, 0 router violations from 4 and 3 tracks, and the default from 7, each passing sign-off's
+       routing and slack checks
+   * - C2
+     - The flow's parasitics were kinder than sign-off's: ``core_clk`` insertion 2.413 ns against 2.746 ns at
+       slow, so trees and repairs were built against figures about 14% low.
+     - high
+     - The platform's wire settings gave the vias a tenth of the kit's resistance. ``flow/parasitics.tcl``
+       sets the kit's values and sign-off's corner scaling in every stage and in the ECO.
+     - run 22: resistance 0.996 and capacitance 1.011 of sign-off's over all nets. Run 26: the table of
+       flow against sign-off on the signed-off layout (``runs/026_whole_signoff_8d8fe36.rst``)
+   * - C3
+     - The non-posted credits advertised, and what a full pending store does with one more request, were
+       stated nowhere, so a surviving mutant had no specified outcome to test.
+     - medium
+     - 127 non-posted header credits, returned when the tracker takes a read. A request beyond them is the
+       partner's error: dropped, counted in ``np_overrun`` and reported, never written over an entry
+       (``doc/interface.rst``, Credits).
+     - bench ``review``: the store and the tracker filled to the credit, then one request more.
+       Run 26's bench and gate-level runs
+   * - C4
+     - The deskew queue's margin after a lane restart at -600 ppm was about one symbol.
+     - medium
+     - Six words a lane in place of four (27 symbols). The plan states the margin of 6 symbols.
+     - run 25: ``ppm_slow`` and ``ppm_fast`` restart one lane at each symbol phase of the next SKP ordered
+       set, 8 ns of skew, the longest SKP interval, peak fill 21 of 27 symbols
+   * - C5
+     - A burst of received completions overflowed the framer's beat queue, so well-formed TLPs were reported
+       as framing errors.
+     - medium
+     - The interface bounds a run to ten back-to-back TLPs of 4k + 1 DWs (eight completions and two
+       posted writes), and the beat queue has five entries for it. Beyond the bound a TLP is reported as a
+       framing error and replayed.
+     - run 23, bench ``link_errors``: the bounded run from each symbol time with no framing error, and 32
+       completions beyond it, replayed until every one is accepted
+   * - C6
+     - Five mutants survived: lane 0's reset released one cycle early, an extra empty last beat, one that
+       appeared equivalent, and the control mutants on ``entry_ready`` and on an unsupported read's split
+       length.
+     - medium
+     - The interface states when the first word after a lane reset is taken. Three mutants are proved
+       equivalent at the ports of their module (``make proofs``). The extra empty last beat is neither
+       caught nor proved and stays listed.
+     - bench ``resets`` (first word at edge 10 to 12 of ``rx_clkN``) and ``link_errors`` (report times
+       against the beat rule). SBY proofs on z3, with the framer's miter seen to fail on a mutant that
+       changes its outputs. Run 26's mutant check
+   * - C7
+     - The mutant check was not in CI.
+     - low
+     - ``make ci`` ends with the mutant check.
+     - CI on a clean clone (``README.rst``, Building and testing)
+   * - C8
+     - This document spoke of reviewers, where it should say what was done.
+     - low
+     - It now says what was done, which is that the plan was read against the requirements.
+     - this document
