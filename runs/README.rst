@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 19 (runs 13, 15, 16 and 18 wrote the earlier layout's); the sign-off command wrote it (``make signoff
-SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
+otherwise. ``signoff.csv`` holds the main figures of run 26 (runs 13 to 19 wrote earlier layouts'); the sign-off command
+wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +270,33 @@ SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
      - not run
      - not run
      - ``025_deskew_restart.rst``
+   * - 26
+     - 8d8fe36
+     - whole sign-off (ECO layout), SIGNOFF PASS, ``signoff.csv`` renewed
+     - +0.105
+     - 0.00
+     - +0.109 fast (func)
+     - 7 (last global route)
+     - 0 (router and kit deck)
+     - 2,632,000 (cells)
+     - ``026_whole_signoff_8d8fe36.rst``
+   * - 27
+     - 8d8fe36
+     - placer draws 2 and 3 through detailed routing and the ECO stage, sign-off's routing and slack checks
+     - +0.345 (seed 2), +0.168 (seed 3)
+     - 0.00
+     - +0.107, +0.109
+     - 4, 3
+     - 0 (router)
+     - not measured
+     - ``027_placer_draws_8d8fe36.rst``
+   * - 28
+     - 53ece9e
+     - hand-off views of run 26's layout, views check passed
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - ``028_views_run26.rst``
