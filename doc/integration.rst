@@ -3,8 +3,8 @@ Integration notes
 
 hydroid_rxtl is delivered as a hardened block for the bridge's top level. ``make views`` writes its views
 from the signed-off ECO layout into ``build/hydroid_rxtl/views/`` and ends with the views check described
-below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 20's
-layout (commit 3142db4) and from the views that run 21 built from it.
+below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 26's
+layout (commit 8d8fe36, release 1.0) and from the views that run 28 built from it.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,8 @@ Clocks
 
 Every clock enters at its own pin and has its own tree inside the block. The chip drives each pin and
 balances its tree against the block's insertion delay. The table gives the latency from the pin to the
-clock pins of the block's registers and SRAMs, the earliest, the mean of early and late, and the latest
-(run 20, the project's clock report on sign-off's parasitics).
+clock pins of the block's registers and SRAMs: the earliest, the mean over all sinks of their early and
+late arrivals, and the latest (run 26, the project's clock report on sign-off's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -84,34 +84,34 @@ clock pins of the block's registers and SRAMs, the earliest, the mean of early a
      - Skew at slow, limit
    * - ``core_clk``
      - south, x 14.9
-     - 1.932, 2.279, 2.746
-     - 0.937, 1.091, 1.370
-     - 0.569, 0.6
+     - 2.044, 2.351, 2.733
+     - 0.915, 1.053, 1.303
+     - 0.427, 0.6
    * - ``rx_clk0``
      - west, y 1466.2
-     - 1.173, 1.337, 1.577
-     - 0.464, 0.538, 0.643
-     - 0.241, 0.5
+     - 1.163, 1.311, 1.465
+     - 0.490, 0.552, 0.618
+     - 0.141, 0.5
    * - ``rx_clk1``
      - west, y 1205.8
-     - 1.517, 1.685, 1.875
-     - 0.607, 0.680, 0.789
-     - 0.147, 0.5
+     - 1.560, 1.769, 1.997
+     - 0.636, 0.710, 0.814
+     - 0.226, 0.5
    * - ``rx_clk2``
      - west, y 945.0
-     - 1.384, 1.732, 1.961
-     - 0.567, 0.712, 0.829
-     - 0.393, 0.5
+     - 1.484, 1.756, 1.991
+     - 0.595, 0.729, 0.820
+     - 0.310, 0.5
    * - ``rx_clk3``
      - west, y 684.6
-     - 1.348, 1.512, 1.683
-     - 0.537, 0.622, 0.707
-     - 0.151, 0.5
+     - 1.240, 1.420, 1.685
+     - 0.514, 0.590, 0.695
+     - 0.278, 0.5
    * - ``ring_clk``
      - south, x 42.7
-     - 1.126, 1.237, 1.319
-     - 0.527, 0.592, 0.639
-     - 0.052, none
+     - 0.973, 1.113, 1.233
+     - 0.466, 0.528, 0.596
+     - 0.136, none
 
 The specification limits the insertion delay to 3.0 ns for ``core_clk`` and 2.7 ns for each ``rx_clkN``.
 The Liberty models carry these latencies inside their arcs, so the chip sets no latency on the block's
@@ -140,8 +140,9 @@ Each reset is active low, asserted asynchronously and released through its own s
      - the first frame byte may follow on the third ``ring_clk`` edge after release
 
 The constraints bound each reset port into its synchronizer by a maximum delay of 6.0 ns, with no hold
-check. The Liberty models leave that bound out and time the reset pins against their clocks, so they ask
-more of the chip than the block needs (up to 5.5 ns more for ``core_rst_n`` at slow).
+check. The Liberty models leave that bound out and time the reset pins against their clocks like any
+input, so the chip times them more tightly than the block needs. Timed that way, the models agree with the
+block's netlist within 1 ps on every reset port (run 28).
 
 Port budgets
 ------------
@@ -196,7 +197,7 @@ no chain and are disabled in shift, and no BIST pin reaches a port.
      - Flops per chain
    * - 0 to 7
      - ``core_clk``
-     - 2,513 (chains 0, 1, 3, 4, 6) or 2,512 (chains 2, 5, 7)
+     - 2,590 to 2,595 (2,593, 2,592, 2,593, 2,592, 2,593, 2,592, 2,595, 2,590)
    * - 8 to 11
      - ``rx_clk0`` to ``rx_clk3``
      - 666
@@ -204,7 +205,7 @@ no chain and are disabled in shift, and no BIST pin reaches a port.
      - ``ring_clk``
      - 251
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,016 flops in all (run 20, matched flop for flop by
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,655 flops in all (run 26, matched flop for flop by
 the project's scan shift). In shift, ``scan_mode`` and ``scan_en`` are 1, every reset port is held high
 (released), every clock runs at 25 MHz and every clock gate is open. ``scan_mode`` bypasses the reset
 synchronizers. In functional use ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` is then 0.
@@ -219,11 +220,11 @@ The block's IR check placed one source at each crossing of a TopMetal2 strap eve
 which gives 590 VDD and 602 VSS feed points (``make power-sources``). The chip's TopMetal2 pitch must be
 150 um or less over the block for those figures to hold.
 
-Static IR drop inside the block is 0.554% on VDD and 0.333% on VSS (run 20, sign-off's IR check with ideal
+Static IR drop inside the block is 0.251% on VDD and 0.188% on VSS (run 26, sign-off's IR check with ideal
 supplies at those feed points). The block was signed off against the specification's 3% per rail. Because
 the drops of the levels add, we take 1% of the 3% as the block's share, which covers its measured drop
 with margin and leaves 2% for the chip's grid and supply down to the TopMetal2 crossings. Power at the
-workload is 128.3 mW (run 20).
+workload is 133.2 mW at the typical corner (run 26).
 
 Routing over the block
 ----------------------
@@ -275,33 +276,34 @@ block too.
      - 25 to 70%
 
 The block's timing was signed off without fill, so the chip's fill adds coupling that the block's figures
-do not hold. The worst setup slack of +0.196 ns at slow (run 20) is the margin for it.
+do not hold. The worst setup slack of +0.105 ns at slow (run 26) is the margin for it.
 
 Views check
 -----------
 
-``scripts/views_check.py`` runs at the end of ``make views`` and fails on any item below. Run 21 built the
-views of run 20's layout and the check passed on every item. It failed on a damaged copy of each view
+``scripts/views_check.py`` runs at the end of ``make views`` and fails on any item below. Run 28 built the
+views of run 26's layout and the check passed on every item. It failed on a damaged Liberty model and on a
+damaged LEF of those views (run 28), and run 21 saw it fail on a damaged copy of each other kind of view
 (``scripts/README.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 21
+     - Run 28
    * - LEF against the DEF
      - size equal to the die, 771 pins with the DEF's direction, layer and rectangles, obstructions on
        Metal1 to TopMetal1 over the whole die and none on TopMetal2
    * - Liberty against the netlist's port timing, each corner and interface
-     - never more than 2 ps optimistic; setup and late clock-to-output within 10 ps; the hold of five
-       handshake inputs and the early clock-to-output of five outputs pessimistic by up to 51 ps
-       (``axi_rready``) and 270 ps (``dll_seq_valid``), both at slow; the resets as above
+     - never more than 3.9 ps optimistic (early clock-to-output of ``dll_seq_valid`` at slow); the hold of
+       the handshake inputs pessimistic by up to 40.6 ps (``axi_awvalid`` at slow); the resets within 1 ps
+       both ways
    * - netlist against the signed-off netlist
      - equivalent, register by register, with every input free
    * - SPEF at each corner
-     - 136,384 of 136,384 nets with two or more connections named
+     - 145,162 of 145,162 nets with two or more connections named
    * - GDS cells
-     - one top cell, 333 kit cells identical to the kit's, 19 via cells of the router
+     - one top cell, 333 kit cells identical to the kit's, 23 via cells of the router
    * - SDC of each mode
      - read alone in a fresh session with the netlist and the kit, no message
 
@@ -319,9 +321,10 @@ No run checked the following.
 - Timing of the block inside the chip: the models were compared with the block's own netlist, not
   with flat timing across the chip.
 - The models in the shift mode, and the reset arcs against the block's own bound.
-- The SPEF against sign-off's extraction. The views' SPEF comes from the layout flow's extraction rules,
-  and sign-off extracts again with its own via resistances, so the block's signed-off figures rest on
-  sign-off's parasitics, not on these files.
+- The views' SPEF net by net against sign-off's extraction. It comes from the layout flow's extraction,
+  whose totals agree with sign-off's within 2.6% in capacitance and 0.4% in resistance on this layout
+  (run 26, ``make parasitics-compare``), but the block's signed-off figures rest on sign-off's parasitics,
+  not on these files.
 - The hand-off SDC's reference pins at the fast corner. They are chosen at slow, while sign-off chooses
   one for each corner.
 - The inside of the kit's SRAM macros, and glitch power.

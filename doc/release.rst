@@ -5,11 +5,6 @@ Release 1.0 of hydroid_rxtl is the signed-off block as the chip team receives it
 ``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
 repository.
 
-.. note::
-
-   This page is a draft. Every figure below is run 20's and is marked *renew*. The release's own whole
-   sign-off replaces them, and the lines marked *to fill* are written then.
-
 Version
 -------
 
@@ -21,64 +16,91 @@ Version
    * - Version
      - 1.0
    * - Commit
-     - *to fill* (run 20 signed off commit 3142db4)
+     - 8d8fe36 (design, constraints and flow). Later commits change documents, the views' script, the
+       mutant proofs' scripts and CI's equivalence step, none of which ``make signoff`` reads.
    * - Sign-off
-     - ``make signoff`` from a clean clone of that commit, *to fill* (run 20: ``SIGNOFF PASS hydroid_rxtl: 30
-       passed``, signoff 1.6d, 1 h 37 min)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 8d8fe36 with an empty HOME (run 26,
+       signoff 1.6d, 2 h 2 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, and the project's clock, Gray bus,
+       SPEF connection, four-state reset and scan shift checks passed
    * - Record
-     - *to fill* (run 20: ``runs/020_whole_signoff_3142db4.rst``)
+     - ``runs/026_whole_signoff_8d8fe36.rst``; figures in ``runs/signoff.csv``
    * - Views
-     - ``make views`` on that run's ECO layout, ``VIEWS CHECK PASS`` *to fill* (run 21 on run 20's layout)
+     - ``make views`` on the same layout (its DEF byte for byte run 26's), ``VIEWS CHECK PASS`` (run 28,
+       ``runs/028_views_run26.rst``)
+   * - CI
+     - ``.ci/run`` with an empty HOME on a clean clone, see CI below
 
 Targets
 -------
 
-Each target of the specification against its measured figure. Timing is sign-off's, with extracted
-parasitics and 5% OCV. The clock and Gray bus figures come from the project's own reports on sign-off's
-parasitics.
+Each target of the specification against its measured figure in run 26. Timing is sign-off's, with
+extracted parasitics and 5% OCV. The clock and Gray bus figures come from the project's own reports on
+sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Measured (run 20, *renew*)
+     - Measured
+   * - Clock, ``core_clk`` and ``rx_clkN``
+     - 125 MHz (8 ns)
+     - signed off at 8 ns in ``func``; ``ring_clk`` at 40 ns
+   * - Cells
+     - about 100,000
+     - 102,476 after synthesis, 95,545 by the sign-off count
+   * - Die area (goal)
+     - at most 6,970,000 um2
+     - 6,909,810 um2
+   * - Outline
+     - 1.5:1, 62% utilization
+     - core 3192.48 x 2128.14 um (1.500:1), 63.5% after the ECO
    * - Setup at slow, ``func``
      - no negative slack
-     - +0.196 ns
+     - +0.105 ns
    * - Setup at slow, ``shift``
      - no negative slack
-     - +1.197 ns
+     - +1.221 ns
    * - Hold at slow, ``func`` and ``shift``
      - no negative slack
-     - +0.266 ns, +0.266 ns
+     - +0.278 ns, +0.294 ns
    * - Hold at fast, ``func`` and ``shift``
      - no negative slack
-     - +0.030 ns, +0.030 ns
+     - +0.109 ns, +0.117 ns
+   * - Recovery and removal, every corner
+     - no negative slack
+     - +0.944 ns (``core_rst_n``, slow), +0.265 ns (``ring_clk`` reset, fast)
    * - ``core_clk`` insertion and skew, slow
      - 3.0 ns, 0.6 ns
-     - 2.746 ns, 0.569 ns
+     - 2.733 ns, 0.427 ns
+   * - ``core_clk`` insertion and skew, fast
+     - 3.0 ns, 0.6 ns
+     - 1.303 ns, 0.260 ns
    * - ``rx_clk0`` insertion and skew, slow
      - 2.7 ns, 0.5 ns
-     - 1.577 ns, 0.241 ns
+     - 1.465 ns, 0.141 ns
    * - ``rx_clk1`` insertion and skew, slow
      - 2.7 ns, 0.5 ns
-     - 1.876 ns, 0.147 ns
+     - 1.997 ns, 0.226 ns
    * - ``rx_clk2`` insertion and skew, slow
      - 2.7 ns, 0.5 ns
-     - 1.961 ns, 0.393 ns
+     - 1.991 ns, 0.310 ns
    * - ``rx_clk3`` insertion and skew, slow
      - 2.7 ns, 0.5 ns
-     - 1.683 ns, 0.151 ns
+     - 1.685 ns, 0.278 ns
    * - Static IR drop, VDD and VSS
      - 3% per rail
-     - 0.554%, 0.333%
-   * - 600 ppm fast, 8 ns of lane skew, 40,000 cycles
+     - 0.251%, 0.188%
+   * - Power, ``workload`` run at typical
+     - none stated
+     - 133.2 mW
+   * - 600 ppm fast, 8 ns of lane skew, 40,000 cycles, then lane restarts
      - no overflow or underflow, every TLP intact
-     - pass (bench ``ppm_fast``)
-   * - 600 ppm slow, 8 ns of lane skew, 40,000 cycles
+     - pass (bench ``ppm_fast``, and in the gate-level runs on both netlists)
+   * - 600 ppm slow, 8 ns of lane skew, 40,000 cycles, then lane restarts
      - no overflow or underflow, every TLP intact
-     - pass (bench ``ppm_slow``)
+     - pass (bench ``ppm_slow``, and in the gate-level runs on both netlists); deskew queue peak 21 of 27
+       symbols after a restart (run 25)
    * - First completion header after the read's report
      - 13 cycles
      - 11 cycles
@@ -87,50 +109,76 @@ parasitics.
      - 272 cycles
    * - Coverage of lines and branches
      - 90%
-     - 98.2%, 96.4%
+     - 98.2%, 97.0%
    * - Mutants caught, all and control
      - 85%, 70%
-     - 90% (27 of 30), 85% (17 of 20)
+     - 96.7% (29 of 30), 85% (17 of 20)
    * - DRC with the kit's deck, LVS
      - no violation
-     - 0, clean
+     - 0, clean (323,533 instances, 145,365 nets, 771 ports)
+   * - Routing
+     - Metal1 to Metal5 for signals
+     - 0 opens, 0 shorts, 0 violations, no net above Metal5
 
 Gray pointer buses
 ~~~~~~~~~~~~~~~~~~
 
-Every bus from the routed, extracted database at slow, where the figures are largest (limits 6.0 ns of
-delay and 1.0 ns of arrival spread).
+Every bus from the routed, extracted database, at slow and fast (limits 6.0 ns of delay and 1.0 ns of
+arrival spread).
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
-     - Delay (ns, run 20, *renew*)
-     - Spread (ns, run 20, *renew*)
+     - Delay, slow (ns)
+     - Spread, slow (ns)
+     - Delay, fast (ns)
+     - Spread, fast (ns)
    * - lane 0 write pointer
-     - 0.743
-     - 0.282
+     - 0.765
+     - 0.297
+     - 0.305
+     - 0.113
    * - lane 0 read pointer
-     - 1.174
-     - 0.754
+     - 0.931
+     - 0.488
+     - 0.380
+     - 0.196
    * - lane 1 write pointer
-     - 0.725
-     - 0.236
+     - 0.675
+     - 0.216
+     - 0.283
+     - 0.093
    * - lane 1 read pointer
-     - 0.850
-     - 0.406
+     - 1.140
+     - 0.735
+     - 0.440
+     - 0.264
    * - lane 2 write pointer
-     - 0.912
-     - 0.433
+     - 0.741
+     - 0.271
+     - 0.299
+     - 0.105
    * - lane 2 read pointer
-     - 0.810
-     - 0.385
+     - 0.472
+     - 0.066
+     - 0.200
+     - 0.028
    * - lane 3 write pointer
-     - 0.684
-     - 0.222
+     - 0.719
+     - 0.146
+     - 0.290
+     - 0.059
    * - lane 3 read pointer
-     - 0.949
-     - 0.537
+     - 1.043
+     - 0.601
+     - 0.424
+     - 0.238
+
+CI
+--
+
+CI_RESULT
 
 Open items and known weaknesses
 -------------------------------
@@ -138,22 +186,33 @@ Open items and known weaknesses
 Nothing stands in ``signoff/pending``. The weaknesses below were found by runs and by reading the design,
 and none was removed. ``README.rst`` gives the causes in full.
 
-- The deskew queue's margin after a lane restart at -600 ppm is about one symbol.
+- The outline, frozen by the die-area goal, is 63.5% full after the ECO against the 62% target.
+- The deskew queue's margin after a lane restart at -600 ppm is 6 symbols (run 25). The lane clocks' phase
+  against ``core_clk`` is swept only by drift.
+- The deskew queue's read is undefined at pointer values that no reset or input reaches, and the project's
+  own equivalence proof of the RTL against a netlist ends without an answer since. The sign-off command's
+  equivalence and RTL checks pass.
 - A TLP whose STP falls in a word after a framing error goes unreported and relies on the link partner's
   replay.
-- A run of completions with two data DWs overflows the framer's beat queue. Each such TLP is reported as a
-  framing error and replayed.
-- Three mutants survive at the ports and three control mutants survive. Two of the control mutants cannot
-  show at the ports, and the third needs a full pending store, whose outcome no document specifies.
-- The specification states neither the non-posted credits advertised nor what a full pending store does.
-- Global routing has a thin margin. Five of the placer's six draws with the same settings leave 1 to 4
-  tracks of overflow after the global-route repairs (run 19).
+- Beyond the interface's bound of ten back-to-back TLPs of 4k + 1 DWs, a TLP can lose a data beat and is
+  reported as a framing error and replayed. The bound rests on the bridge keeping at most eight reads
+  outstanding.
+- A non-posted request beyond the credit shares the malformed status code. A CAS AtomicOp with a 128-bit
+  operand leaves the link partner one data credit short.
+- Four mutants survive run 26's check. Two of the tracker's are proved equivalent at its ports by
+  ``make proofs``, the push into a full pending store cannot be reached within the advertised credits, and
+  the framer's ``delivered`` stuck at 1 in ``entry_b_sop`` has neither a test nor a proof. Reading the
+  design, it changes only the start flag of a framing-error report beyond the back-to-back bound, which no
+  port shows.
+- Global routing leaves 7 edges one track over when detailed routing starts. Every draw routed so far
+  ended with no router violation.
+- The recovery margin of ``core_rst_n`` into its synchronizer depends on the placer's draw (one draw of
+  the earlier flow failed it).
 - Sign-off's extraction once split a net of an earlier layout (runs 13 to 18), with no cause found.
-- Of the netlist's compare points, 18 rest on 20,000 random cycles rather than a proof (run 19).
+- Of the netlist's compare points, 8 of 75,112 rest on 20,000 random cycles rather than a proof (run 26).
 - The block carries no metal or active fill and fails the kit's density minimums alone. The chip's fill
   must meet them, and the block's timing holds no fill.
-- The Liberty models time the reset ports against their clocks, up to 5.5 ns tighter than the block's own
-  bound, and are pessimistic by up to 270 ps on the early clock-to-output of ``dll_seq_valid`` (run 21).
-- The views' SPEF comes from the layout flow's extraction, not from sign-off's.
+- The views' SPEF comes from the layout flow's extraction, not from sign-off's, though the two agree within
+  2.6% (run 26).
 - Not checked by any run: the inside of the kit's SRAM macros, glitch power, and the block's timing inside
   the chip.
