@@ -237,7 +237,7 @@ Fill and density
 ----------------
 
 The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
-The kit's density deck, run on the ECO layout of run 19 (``make density``, the same layout as run 20's),
+The kit's density deck, run on the ECO layout of run 26 (``make density``, in the build folder of run 28),
 measures the block alone as follows, so the minimums must be met by the chip's fill, which covers the
 block too.
 
@@ -248,25 +248,25 @@ block too.
      - Density
      - Kit's range
    * - Activ
-     - 31.9%
+     - 32.1%
      - 35 to 55%
    * - GatPoly
-     - 19.6%
+     - 19.3%
      - at least 15%
    * - Metal1
-     - 28.7%
+     - 29.2%
      - 35 to 60%
    * - Metal2
-     - 15.9%
+     - 16.1%
      - 35 to 60%
    * - Metal3
-     - 19.8%
+     - 20.2%
      - 35 to 60%
    * - Metal4
-     - 19.7%
+     - 20.0%
      - 35 to 60%
    * - Metal5
-     - 15.4%
+     - 15.7%
      - 35 to 60%
    * - TopMetal1
      - 13.1%

@@ -178,7 +178,13 @@ arrival spread).
 CI
 --
 
-CI_RESULT
+``.ci/run`` with an empty HOME on a clean clone of commit 53ece9e passed in 30 min 52 s (exit 0), on
+eight jobs: the sign-off command's design, bench and coverage checks, synthesis, placement with the
+placed timing and congestion, the floorplan check, the early constraint check, the placed netlist proved
+equal to the synthesized one, layout through the ECO stage with no router violation, the sign-off
+command's routing, slack and equivalence checks on the ECO layout, and its mutant check (29 of 30 and 17 of
+20 caught, as in run 26). The commits after 53ece9e change documents and the mutant proofs' scripts,
+which CI does not run.
 
 Open items and known weaknesses
 -------------------------------
