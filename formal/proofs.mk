@@ -49,3 +49,29 @@ proofs: $(addprefix $(FORMAL_DIR)/,tlp_framer.sv tlp_framer_first_present.sv tlp
 	cd formal && sby -f -d ../$(FORMAL_DIR)/framer_first_present_low framer.sby first_present_low
 	cd formal && sby -f -d ../$(FORMAL_DIR)/tracker_entry_ready tracker.sby entry_ready
 	cd formal && sby -f -d ../$(FORMAL_DIR)/tracker_unsupported_length tracker.sby unsupported_length
+
+# Framer with the decoder and the write queue, for mutants that change the framer's own outputs. The write
+# queue copy loads its lines on the clock with the gate's enable, because the kit's gate cell has no model here.
+$(FORMAL_DIR)/write_queue.sv: rtl/write_queue.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e '/^ *clock_gate u_gate (/,/^ *);/d' -e '/^ *logic line_clock;/d' \
+	  -e 's/always_ff @(posedge line_clock) begin/always_ff @(posedge clk) if (write_line \&\& tail_slot == s \&\& line_index == i) begin/' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 8
+
+$(FORMAL_DIR)/tlp_framer_b_sop.sv: rtl/tlp_framer.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e 's/^module tlp_framer (/module tlp_framer_mutant (/' -e '/^ *assert property/,/;$$/d' \
+	  -e "s/entry_b_sop = push_b_second || !(delivered || accept_a);/entry_b_sop = push_b_second || !(1'b1 || accept_a);/" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+$(FORMAL_DIR)/tlp_framer_slot_last.sv: rtl/tlp_framer.sv
+	mkdir -p $(FORMAL_DIR)
+	sed -e 's/^module tlp_framer (/module tlp_framer_mutant (/' -e '/^ *assert property/,/;$$/d' \
+	  -e "s/slot_last\[j\] = (parse_own\[j\] \&\& parse_index\[j\] == first_expected - 11'd1) ||/slot_last[j] = (j != 1 \&\& parse_own[j] \&\& parse_index[j] == first_expected - 11'd1) ||/" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+# The combined miter must fail on a mutant that changes the framer's outputs
+.PHONY: front-checks
+front-checks: $(addprefix $(FORMAL_DIR)/,tlp_framer.sv tlp_framer_first_present_low.sv write_queue.sv tlp_framer_b_sop.sv \
+	  tlp_framer_slot_last.sv)
+	cd formal && sby -f -d ../$(FORMAL_DIR)/front_first_present_low front.sby first_present_low
