@@ -462,12 +462,14 @@ module front_miter (
 
   // The design's lone flush reaches the write queue as an uncommitted eop line that opens a TLP
   logic design_line_only;
+  logic filling;
   logic lines_related;
 
   assign design_line_only = u_design.u_decoder.wr_eop && !u_mutant.u_decoder.wr_eop && !u_mutant.u_decoder.wr_valid &&
-                            (!u_design.u_decoder.wr_valid || u_design.u_decoder.wr_sop);
+                            (!u_design.u_decoder.wr_valid || u_design.u_decoder.wr_sop) &&
+                            !u_design.u_decoder.wr_commit && !u_design.u_decoder.wr_credit_valid;
   assign lines_related =
-    design_line_only ||
+    design_line_only && !filling ||
     (u_design.u_decoder.wr_valid == u_mutant.u_decoder.wr_valid &&
      u_design.u_decoder.wr_eop == u_mutant.u_decoder.wr_eop &&
      (!u_design.u_decoder.wr_valid ||
@@ -495,7 +497,6 @@ module front_miter (
     (!u_design.u_decoder.mbx_push || u_design.u_decoder.mbx_entry == u_mutant.u_decoder.mbx_entry);
 
   // Write queue: a TLP's fill state matters once its first line is in, and a slot's lines once it is ready
-  logic filling;
   logic [1:0] slot_related;
   logic queue_state_related;
 
