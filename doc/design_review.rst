@@ -339,8 +339,9 @@ closes them all.
        length.
      - medium
      - The interface states when the first word after a lane reset is taken. Three mutants are proved
-       equivalent at the ports of their module (``make proofs``). The extra empty last beat is neither
-       caught nor proved and stays listed.
+       equivalent at the ports of their module (``make proofs``). The extra empty last beat, and the
+       framer mutant that survived run 26 (``delivered`` in ``entry_b_sop``), are neither caught nor
+       proved and stay listed in the README.
      - bench ``resets`` (first word at edge 10 to 12 of ``rx_clkN``) and ``link_errors`` (report times
        against the beat rule). SBY proofs on z3, with the framer's miter seen to fail on a mutant that
        changes its outputs. Run 26's mutant check

@@ -207,9 +207,10 @@ and none was removed. ``README.rst`` gives the causes in full.
   operand leaves the link partner one data credit short.
 - Four mutants survive run 26's check. Two of the tracker's are proved equivalent at its ports by
   ``make proofs``, the push into a full pending store cannot be reached within the advertised credits, and
-  the framer's ``delivered`` stuck at 1 in ``entry_b_sop`` has neither a test nor a proof. Reading the
-  design, it changes only the start flag of a framing-error report beyond the back-to-back bound, which no
-  port shows.
+  the framer's ``delivered`` stuck at 1 in ``entry_b_sop`` has neither a test nor a proof (the induction
+  over the framer, decoder and write queue gave no answer). Reading the design, it changes only the start
+  flag of a framing-error report beyond the back-to-back bound, which no port shows.
+- The framer's extra empty last beat, a survivor of run 20, is neither caught nor proved.
 - Global routing leaves 7 edges one track over when detailed routing starts. Every draw routed so far
   ended with no router violation.
 - The recovery margin of ``core_rst_n`` into its synchronizer depends on the placer's draw (one draw of
