@@ -23,7 +23,10 @@ Version
        signoff 1.6d, 2 h 2 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, and the project's clock, Gray bus,
        SPEF connection, four-state reset and scan shift checks passed
    * - Record
-     - ``runs/026_whole_signoff_8d8fe36.rst``; figures in ``runs/signoff.csv``
+     - ``runs/026_whole_signoff_8d8fe36.rst``; figures in ``runs/signoff.csv``. Run 29 repeated the whole
+       sign-off on commit 8c75b8e, which holds every later change but documents: ``SIGNOFF PASS
+       hydroid_rxtl: 30 passed`` with the record check against run 26, the same layout byte for byte
+       (``runs/029_whole_signoff_8c75b8e.rst``)
    * - Views
      - ``make views`` on the same layout (its DEF byte for byte run 26's), ``VIEWS CHECK PASS`` (run 28,
        ``runs/028_views_run26.rst``)
@@ -183,8 +186,9 @@ eight jobs: the sign-off command's design, bench and coverage checks, synthesis,
 placed timing and congestion, the floorplan check, the early constraint check, the placed netlist proved
 equal to the synthesized one, layout through the ECO stage with no router violation, the sign-off
 command's routing, slack and equivalence checks on the ECO layout, and its mutant check (29 of 30 and 17 of
-20 caught, as in run 26). The commits after 53ece9e change documents and the mutant proofs' scripts,
-which CI does not run.
+20 caught, as in run 26). CI passed again on a clean clone of commit ce85bd4, the last commit that
+changes anything but documents, in 32 minutes (exit 0), with the same results. Later commits change
+documents only.
 
 Open items and known weaknesses
 -------------------------------

@@ -300,3 +300,13 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - as run 26
      - as run 26
      - ``028_views_run26.rst``
+   * - 29
+     - 8c75b8e
+     - whole sign-off (ECO layout), SIGNOFF PASS, record check against run 26
+     - +0.105
+     - 0.00
+     - +0.109 fast (func)
+     - 7 (last global route)
+     - 0 (router and kit deck)
+     - 2,632,000 (cells)
+     - ``029_whole_signoff_8c75b8e.rst``
