@@ -24,7 +24,8 @@ Version
        SPEF connection, four-state reset and scan shift checks passed
    * - Record
      - ``runs/026_whole_signoff_8d8fe36.rst``; figures in ``runs/signoff.csv``. Run 29 repeated the whole
-       sign-off on commit 8c75b8e, which holds every later change but documents: ``SIGNOFF PASS
+       sign-off on commit 8c75b8e, which holds every later change but the front-end miter of ``formal/``
+       and later documents: ``SIGNOFF PASS
        hydroid_rxtl: 30 passed`` with the record check against run 26, the same layout byte for byte
        (``runs/029_whole_signoff_8c75b8e.rst``)
    * - Views
