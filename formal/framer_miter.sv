@@ -1,4 +1,5 @@
-// Framer against a mutated copy, every output compared in every cycle
+// Framer against a mutated copy, every output compared in every cycle (tlp_sop is related instead for the
+// entry_b_sop mutant)
 module framer_miter (
   input  logic         clk,
   input  logic         rst_n,
@@ -82,8 +83,38 @@ module framer_miter (
   // invariant at once
   logic outputs_equal;
   logic state_related;
+  logic queue_shape;
 
+`ifdef B_SOP_RELATION
+  // Output monitor for the entry_b_sop mutant, a function of the framer's outputs alone, so that the decoder's
+  // miter can rebuild it from its own inputs. A TLP is open at the output from a beat without eop to the next
+  // eop beat.
+  logic packet_open;
+  logic sop_related;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (design_outputs[0]) begin
+      packet_open <= !design_outputs[2];
+    end
+  end
+
+  // The mutant may clear the sop of a framing-error eop beat that no open TLP precedes. The entry keeps its sop
+  // after it leaves the output register, so the copies also differ while tlp_valid is low, where the decoder
+  // reads no sop. The decoder's miter assumes exactly this relation.
+  assign sop_related =
+    design_outputs[1] == mutant_outputs[1] ||
+    !design_outputs[0] ||
+    (design_outputs[1] && !mutant_outputs[1] && design_outputs[2] && design_outputs[137:135] == 3'd7 && !packet_open);
+
+  assign outputs_equal =
+    design_outputs[WIDTH-1:2] == mutant_outputs[WIDTH-1:2] &&
+    design_outputs[0] == mutant_outputs[0] &&
+    sop_related;
+`else
   assign outputs_equal = design_outputs == mutant_outputs;
+`endif
 
   always_comb begin
     assert (outputs_equal && state_related);
@@ -97,9 +128,29 @@ module framer_miter (
   logic [QUEUE_DEPTH-1:0] queue_related;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_sop_related;
+
+`ifdef B_SOP_RELATION
+    logic ahead_closed;
+
+    if (i == 0) begin : g_head
+      assign ahead_closed = !packet_open;
+    end else begin : g_rest
+      assign ahead_closed = u_design.queue_valid[i-1] && u_design.queue_eop[i-1];
+    end
+
+    assign entry_sop_related =
+      u_design.queue_sop[i] == u_mutant.queue_sop[i] ||
+      !u_design.queue_valid[i] ||
+      (u_design.queue_sop[i] && !u_mutant.queue_sop[i] && u_design.queue_eop[i] && u_design.queue_status[i] == 3'd7 &&
+       ahead_closed);
+`else
+    assign entry_sop_related = u_design.queue_sop[i] == u_mutant.queue_sop[i];
+`endif
+
     assign queue_related[i] =
       u_design.queue_valid[i] == u_mutant.queue_valid[i] &&
-      u_design.queue_sop[i] == u_mutant.queue_sop[i] &&
+      entry_sop_related &&
       u_design.queue_eop[i] == u_mutant.queue_eop[i] &&
       u_design.queue_non_posted[i] == u_mutant.queue_non_posted[i] &&
       u_design.queue_keep[i] == u_mutant.queue_keep[i] &&
@@ -200,6 +251,43 @@ module framer_miter (
     (u_design.class_first_end == 2'd0 || u_design.class_first_present) &&
     (u_design.parse_own == 4'b0 || u_design.first_present) &&
     (u_design.parse_own_second == 4'b0 || u_design.first_present) &&
-    (u_design.parse_first_end == 2'd0 || u_design.first_present);
+    (u_design.parse_first_end == 2'd0 || u_design.first_present) &&
+    queue_shape;
+
+`ifdef B_SOP_RELATION
+  // Entries fill from the output register up, and with no beat of the current TLP delivered the youngest entry,
+  // or the output when the queue is empty, closes a TLP
+  logic [QUEUE_DEPTH-1:0] queue_ordered;
+  logic [QUEUE_DEPTH-1:0] queue_closed;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order
+    if (i == QUEUE_DEPTH - 1) begin : g_top
+      assign queue_ordered[i] = 1'b1;
+      assign queue_closed[i] = !u_design.queue_valid[i] || u_design.queue_eop[i];
+    end else begin : g_below
+      assign queue_ordered[i] = !u_design.queue_valid[i+1] || u_design.queue_valid[i];
+      assign queue_closed[i] = !u_design.queue_valid[i] || u_design.queue_valid[i+1] || u_design.queue_eop[i];
+    end
+  end
+
+  // A second TLP aborts in its word only after the first ended there by slot 1, so at most slot 0 holds a
+  // kept DW of the first and its eop beat never splits. That is the framer's own assertion on the second abort,
+  // which needs the parse-stage form and the link's input register to be inductive.
+  logic second_abort_shape;
+
+  assign second_abort_shape =
+    (!u_design.word_valid || u_design.word_aligned) &&
+    (u_design.parse_own & u_design.parse_own_second) == 4'b0 &&
+    (!u_design.parse_second_abort || (u_design.parse_own & ~u_design.parse_lcrc & 4'b1110) == 4'b0) &&
+    (!u_design.class_second_abort || (u_design.class_own & u_design.class_keep & 4'b1110) == 4'b0);
+
+  assign queue_shape =
+    &queue_ordered &&
+    (u_design.delivered || &queue_closed) &&
+    (u_design.delivered || u_design.queue_valid[0] || !packet_open) &&
+    second_abort_shape;
+`else
+  assign queue_shape = 1'b1;
+`endif
 
 endmodule

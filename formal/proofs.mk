@@ -42,13 +42,18 @@ $(FORMAL_DIR)/read_tracker_unsupported_length.sv: rtl/read_tracker.sv
 	  -e "s/entry_length\[i\] <= 9'd0;/entry_length[i] <= split_length[i];/" $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
-# Each proof must pass, and the framer's miter must fail on a mutant that changes its outputs
+# Each proof must pass, and each miter must fail on a change that reaches the outputs. The entry_b_sop mutant is
+# proved in two parts, the framer alone and then the decoder with the write queue under the framer's relation.
 proofs: $(addprefix $(FORMAL_DIR)/,tlp_framer.sv tlp_framer_first_present.sv tlp_framer_first_present_low.sv read_tracker.sv \
-	  read_tracker_entry_ready.sv read_tracker_unsupported_length.sv)
+	  read_tracker_entry_ready.sv read_tracker_unsupported_length.sv tlp_framer_b_sop.sv write_queue.sv)
 	cd formal && sby -f -d ../$(FORMAL_DIR)/framer_first_present framer.sby first_present
 	cd formal && sby -f -d ../$(FORMAL_DIR)/framer_first_present_low framer.sby first_present_low
 	cd formal && sby -f -d ../$(FORMAL_DIR)/tracker_entry_ready tracker.sby entry_ready
 	cd formal && sby -f -d ../$(FORMAL_DIR)/tracker_unsupported_length tracker.sby unsupported_length
+	cd formal && sby -f -d ../$(FORMAL_DIR)/framer_b_sop framer.sby b_sop
+	cd formal && sby -f -d ../$(FORMAL_DIR)/framer_b_sop_first_present_low framer.sby b_sop_first_present_low
+	cd formal && sby -f -d ../$(FORMAL_DIR)/decoder_b_sop decoder.sby b_sop
+	cd formal && sby -f -d ../$(FORMAL_DIR)/decoder_b_sop_loose decoder.sby b_sop_loose
 
 # Framer with the decoder and the write queue, for mutants that change the framer's own outputs. The write
 # queue copy loads its lines on the clock with the gate's enable, because the kit's gate cell has no model here.
