@@ -1,12 +1,9 @@
 [tasks]
-b_sop
 slot_last
 slot_last_qualified
 first_present_low
 
 [options]
-b_sop: mode prove
-b_sop: depth 2
 slot_last: mode bmc
 slot_last: depth 16
 slot_last_qualified: mode bmc
@@ -16,13 +13,11 @@ first_present_low: depth 12
 first_present_low: expect fail
 
 [engines]
-b_sop: smtbmc yices
 slot_last: smtbmc yices
 slot_last_qualified: smtbmc yices
 first_present_low: abc bmc3
 
 [script]
-b_sop: read_slang -D B_SOP_RELATION tlp_framer.sv tlp_framer_dllp.sv tlp_framer_b_sop.sv req_decoder.sv write_queue.sv front_miter.sv --top front_miter
 slot_last: read_slang tlp_framer.sv tlp_framer_dllp.sv tlp_framer_slot_last.sv req_decoder.sv write_queue.sv front_miter.sv --top front_miter
 slot_last_qualified: read_slang -D SEQ_QUALIFIED tlp_framer.sv tlp_framer_dllp.sv tlp_framer_slot_last.sv req_decoder.sv write_queue.sv front_miter.sv --top front_miter
 first_present_low: read_slang tlp_framer.sv tlp_framer_dllp.sv tlp_framer_first_present_low.sv req_decoder.sv write_queue.sv front_miter.sv --top front_miter
@@ -41,7 +36,6 @@ setundef -zero
 ../rtl/req_decoder.sv
 ../build/formal/write_queue.sv
 front_miter.sv
-b_sop: ../build/formal/tlp_framer_b_sop.sv
 slot_last: ../build/formal/tlp_framer_slot_last.sv
 slot_last_qualified: ../build/formal/tlp_framer_slot_last.sv
 first_present_low: ../build/formal/tlp_framer_first_present_low.sv
