@@ -339,12 +339,15 @@ closes them all.
        length.
      - medium
      - The interface states when the first word after a lane reset is taken. Three mutants are proved
-       equivalent at the ports of their module (``make proofs``). The extra empty last beat, and the
-       framer mutant that survived run 26 (``delivered`` in ``entry_b_sop``), are neither caught nor
-       proved and stay listed in the README.
+       equivalent at the ports of their module (``make proofs``). The extra empty last beat is caught by
+       a run of 17 completions with an overlong malformed one in its middle. The framer mutant that
+       survived run 26 (``delivered`` in ``entry_b_sop``) is proved equivalent at the front end's
+       outputs in two parts, the framer alone and then the decoder with the write queue under the
+       framer's proved relation.
      - bench ``resets`` (first word at edge 10 to 12 of ``rx_clkN``) and ``link_errors`` (report times
-       against the beat rule). SBY proofs on z3, with the framer's miter seen to fail on a mutant that
-       changes its outputs. Run 26's mutant check
+       against the beat rule, and the run with the malformed completion, seen to fail with the mutant).
+       SBY proofs on z3 and yices, each miter seen to fail on a change that reaches its outputs
+       (``make proofs``, 27 minutes). Run 26's mutant check
    * - C7
      - The mutant check was not in CI.
      - low

@@ -210,12 +210,13 @@ and none was removed. ``README.rst`` gives the causes in full.
   outstanding.
 - A non-posted request beyond the credit shares the malformed status code. A CAS AtomicOp with a 128-bit
   operand leaves the link partner one data credit short.
-- Four mutants survive run 26's check. Two of the tracker's are proved equivalent at its ports by
-  ``make proofs``, the push into a full pending store cannot be reached within the advertised credits, and
-  the framer's ``delivered`` stuck at 1 in ``entry_b_sop`` has neither a test nor a proof (the induction
-  over the framer, decoder and write queue gave no answer). Reading the design, it changes only the start
-  flag of a framing-error report beyond the back-to-back bound, which no port shows.
-- The framer's extra empty last beat, a survivor of run 20, is neither caught nor proved.
+- Four mutants survive run 26's check. Three are proved equivalent at the ports of the units that hold
+  them by ``make proofs`` (the tracker's two, and the framer's ``delivered`` stuck at 1 in
+  ``entry_b_sop``, proved over the framer and then the decoder with the write queue), and the push into a
+  full pending store cannot be reached within the advertised credits.
+- The framer's extra empty last beat, a survivor of run 20, is caught by the ``link_errors`` run since
+  commit eeae240, which came after this release's commit and changes only the bench and the interface
+  document.
 - Global routing leaves 7 edges one track over when detailed routing starts. Every draw routed so far
   ended with no router violation.
 - The recovery margin of ``core_rst_n`` into its synchronizer depends on the placer's draw (one draw of
