@@ -261,10 +261,11 @@ when it is accepted. With the beat queue of five entries, a run of 5-DW TLPs tha
 loses nothing up to its 13th TLP. The first loss comes with the 14th TLP or later, depending on the symbol
 slot in which the run starts (run 23).
 
-A malformed TLP leaves the framer in the beats of the DWs that its length field gives, however many DWs it
-carries. A CplD whose length field gives one data DW but which carries three takes two cycles on the link and
-one beat, so the queue drains a beat while it passes. A run of 17 5-DW TLPs from an idle link with such a TLP
-placed after its 8th, 9th, 10th or 11th TLP therefore loses nothing.
+The framer keeps only the header and the data DWs that a TLP's header announces, so a malformed TLP that
+carries more DWs leaves in no more beats than its length field gives. A CplD whose length field gives one data
+DW but which carries three takes two cycles on the link and one beat, so the queue drains a beat while it
+passes. A run of 17 5-DW TLPs from an idle link with such a TLP placed after its 8th, 9th, 10th or 11th TLP
+therefore loses nothing, which the testbench checks in its ``link_errors`` run.
 
 Windows
 -------
