@@ -27,7 +27,9 @@ Version
        sign-off on commit 8c75b8e, which holds every later change but the front-end miter of ``formal/``
        and later documents: ``SIGNOFF PASS
        hydroid_rxtl: 30 passed`` with the record check against run 26, the same layout byte for byte
-       (``runs/029_whole_signoff_8c75b8e.rst``)
+       (``runs/029_whole_signoff_8c75b8e.rst``). Run 30 repeated it on 05823a2, which adds one testbench
+       case and the mutant proofs: ``SIGNOFF PASS hydroid_rxtl: 29 passed``, ``runs/signoff.csv`` unchanged
+       (``runs/030_whole_signoff_05823a2.rst``)
    * - Views
      - ``make views`` on the same layout (its DEF byte for byte run 26's), ``VIEWS CHECK PASS`` (run 28,
        ``runs/028_views_run26.rst``)
@@ -188,8 +190,9 @@ placed timing and congestion, the floorplan check, the early constraint check, t
 equal to the synthesized one, layout through the ECO stage with no router violation, the sign-off
 command's routing, slack and equivalence checks on the ECO layout, and its mutant check (29 of 30 and 17 of
 20 caught, as in run 26). CI passed again on a clean clone of commit ce85bd4, the last commit that
-changes anything but documents, in 32 minutes (exit 0), with the same results. Later commits change
-documents only.
+changes anything but documents in this release's line, in 32 minutes (exit 0), with the same results.
+After the release, commit 05823a2 added a testbench case and the mutant proofs; CI passed on it in 29
+minutes and the whole sign-off in run 30.
 
 Open items and known weaknesses
 -------------------------------

@@ -310,3 +310,13 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,632,000 (cells)
      - ``029_whole_signoff_8c75b8e.rst``
+   * - 30
+     - 05823a2
+     - whole sign-off (ECO layout) with the new bench case, SIGNOFF PASS, ``runs/signoff.csv`` renewed
+     - +0.105
+     - 0.00
+     - +0.109 fast (func)
+     - 7 (last global route)
+     - 0 (router and kit deck)
+     - 2,632,000 (cells)
+     - ``030_whole_signoff_05823a2.rst``
