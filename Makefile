@@ -11,7 +11,7 @@ include tools/views.mk
 include formal/proofs.mk
 
 .PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density \
-  views-check parasitics-compare
+  views-check parasitics-compare area-table
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
 # and the ECO stage, then the mutants
@@ -107,6 +107,26 @@ parasitics-compare:
 	  --def $(ECO_LAYOUT)/6_final.def --tolerance 0.05
 	python3 scripts/spef_compare.py $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(ECO_LAYOUT)/after_fast.spef \
 	  --def $(ECO_LAYOUT)/6_final.def --tolerance 0.05
+
+# Cell area by class and unit, scan hops, and the hold chains by the corner and check that call for them,
+# of the ECO layout unless AREA_LAYOUT names another folder with the same files
+AREA_LAYOUT ?= $(ECO_LAYOUT)
+AREA_DIR := $(BUILD_DIR)/area
+AREA_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+AREA_TABLE = python3 scripts/area_table.py --def $(AREA_LAYOUT)/6_final.def --netlist $(AREA_LAYOUT)/6_final.v \
+  $(addprefix --lef ,$(AREA_LEFS))
+
+area-table:
+	mkdir -p $(AREA_DIR)
+	$(AREA_TABLE) --chains $(AREA_DIR)/hold_chains.txt
+	SCAN_PORTS_FREE=1 LAYOUT_ODB=$(AREA_LAYOUT)/6_final.odb LAYOUT_SPEF_SLOW=$(AREA_LAYOUT)/after_slow.spef \
+	  LAYOUT_SPEF_FAST=$(AREA_LAYOUT)/after_fast.spef HOLD_CHAINS=$(AREA_DIR)/hold_chains.txt \
+	  HOLD_TIMING=$(AREA_DIR)/hold_timing.txt $(LAYOUT) -threads $(LAYOUT_THREADS) -exit scripts/hold_chain_timing.tcl \
+	  > $(AREA_DIR)/hold_timing.log 2>&1 || { tail -20 $(AREA_DIR)/hold_timing.log; exit 1; }
+	tail -1 $(AREA_DIR)/hold_timing.log
+	$(AREA_TABLE) --hold-timing $(AREA_DIR)/hold_timing.txt > $(AREA_DIR)/area_table.rst
+	cat $(AREA_DIR)/area_table.rst
 
 # Layer densities of the ECO layout's GDS by the kit's density deck, outside CI. The block carries no
 # metal or active fill, so the deck's minimums fail and only the table is kept; the chip's fill meets them.
