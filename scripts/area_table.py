@@ -768,6 +768,8 @@ def hold_split(design, chains, timing_file, margin):
         row["cells"] += len(cells)
         row["area"] += cell_area
         row[called] += 1
+        corners[called + " cells"] += len(cells)
+        corners[called + " area"] += cell_area
     if short:
         raise InputError(f"{len(short)} chains' paths miss some of their cells, first chain {short[0]}")
 
@@ -785,6 +787,11 @@ def hold_split(design, chains, timing_file, margin):
     list_table(f"Hold chains by the check that calls for them (slack without the chain below {margin} ns)",
                ["Mode", "Path", "Chains", "Hold cells", "Area (um2)", "Fast only", "Slow only", "Both",
                 "Neither", "Untimed"], rows)
+
+    rows = [[label, count(corners[column]), count(corners[column + " cells"]), area(corners[column + " area"])]
+            for column, label in zip(columns[:4], ("fast only", "slow only", "fast and slow", "neither"))]
+    list_table("Hold chains by the corners that call for them", ["Called for by", "Chains", "Hold cells",
+                                                                  "Area (um2)"], rows)
 
 
 if __name__ == "__main__":
