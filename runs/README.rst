@@ -320,3 +320,13 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,632,000 (cells)
      - ``030_whole_signoff_05823a2.rst``
+   * - 31
+     - 54d3fba
+     - area table of run 30's ECO layout (run 26's), hold chains timed at slow and fast
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - 2,632,001 (cells)
+     - ``031_area_table_release_1_0.rst``
