@@ -51,7 +51,7 @@ export PLACE_DENSITY = 0.65
 # Timing-driven global placement. Without it the header store's counts into the tracker and the AXI
 # port's bank requests ran across the die, and placed setup missed by 4 ns before any repair.
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(DESIGN_FLOW_DIR)/fence_buffers.tcl
 
 # Clock tree

@@ -210,17 +210,43 @@ proc keep_port_nets {keep} {
   }
 }
 keep_port_nets 1
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options
 
 # Hold repair strings small buffers in front of the SRAM data pins, and on routed wires their slew
 # reached 1.9 ns at slow, so design repair runs once more and hold repair after it. The second hold
 # repair can again leave an SRAM input over its slew limit (run 11: bank 1 data pins at 0.68 ns
 # against 0.595), so design repair has the last word.
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options
 repair_design -slew_margin 15 -cap_margin 10
+
+# Removal margin
+# Hold repair aims at the flow's margin at every end, but the release of an asynchronous reset is
+# held to 0.5 ns of removal slack. Reset pins under REMOVAL_MARGIN at fast get a delay cell, one for
+# the late pins of each net, until none is left or four rounds have passed. Release 1.0 left the
+# ring's counters at +0.265 ns.
+set removal_margin $::env(REMOVAL_MARGIN)
+set removal_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set late {}
+  foreach path [find_timing_paths -path_delay min -corner fast -to [all_registers -async_pins] \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $removal_margin] {
+    set pin [get_property $path endpoint]
+    dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  if {![dict size $late]} {
+    break
+  }
+  dict for {net loads} $late {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name removal_delay$removal_cells \
+      -net_name removal_delay${removal_cells}_net
+    incr removal_cells
+  }
+}
+puts "Removal margin: $removal_cells delay cells in $round rounds"
 if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS) ne ""} {
   set list [open $::env(ECO_BUFFERS)]
   set count 0

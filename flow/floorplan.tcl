@@ -144,3 +144,27 @@ foreach lane {0 1 2 3} {
   puts [format "Lane %d fence %.0f x %.0f um, %d cells at %.0f%%" $lane [expr {$width / $um}] \
     [expr {$lane_height / $um}] [llength [$group getInsts]] [expr {100.0 * $area / $width / $lane_height}]]
 }
+
+# Core reset synchronizer at its port
+# core_rst_n enters at the south-west corner. Left free, the synchronizer was placed near the middle
+# of the die, and the wire to it crossed the lane fences, where no buffer can stand, so its recovery
+# slack depended on the placer's draw (one draw of run 24 missed by 0.335 ns). A small fence holds
+# its first two stages beside the port. What the second stage drives, the third stage and the
+# asynchronous resets, is timed on core_clk like any register. The third stage stays free: it gates
+# the AXI port's ready outputs on the north edge, which missed their output delay by up to 1 ns when
+# it stood in the corner too.
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region core_reset]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core_reset[./]stage[12]} [$inst getName]] && [sequential $inst]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] != 2} {
+  error "Core reset fence: [llength [$group getInsts]] synchronizer flops found, 2 expected"
+}
+set x_min [expr {[$core xMin] + round(48.0 / 0.48) * round(0.48 * $um)}]
+set y_min [$core yMin]
+odb::dbBox_create $region $x_min $y_min [expr {$x_min + round(40.32 * $um)}] [expr {$y_min + round(4 * 3.78 * $um)}]
+puts "Core reset fence: [llength [$group getInsts]] flops at [format %.1f [expr {$x_min / $um}]] um"

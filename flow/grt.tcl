@@ -28,7 +28,8 @@ source $::env(DESIGN_FLOW_DIR)/parasitics_global_route.tcl
 foreach step {repair_design_helper repair_timing_helper} {
   if {[info procs ::$step] ne "" && [info procs ::flow_$step] eq ""} {
     rename ::$step ::flow_$step
-    proc ::$step {args} "::flow_$step {*}\$args
+    set extra [expr {$step eq "repair_timing_helper" && [info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+    proc ::$step {args} "::flow_$step {*}\$args $extra
       source \$::env(DESIGN_FLOW_DIR)/fence_buffers.tcl"
   }
 }

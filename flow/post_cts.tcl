@@ -22,7 +22,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "Port nets kept: $kept"
-repair_timing_helper
+source $::env(DESIGN_FLOW_DIR)/scan_order.tcl
+
+# Hold is repaired to the flow's margin and no further. Options of the layout tool that do so come
+# from HOLD_REPAIR_ARGS. In release 1.0 its hold repair also padded ends that already met the margin,
+# and that padding took about half of the 12,568 hold cells (run 31).
+repair_timing_helper {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 source $::env(DESIGN_FLOW_DIR)/fence_buffers.tcl
 detailed_placement
 check_placement -verbose
