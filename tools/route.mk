@@ -9,6 +9,12 @@
 # cts.tcl had built that moved the write queue's registers 0.6 ns late.
 export CTS_TOOL_ARGS := -max_skew 0.35 -max_slew 0.16 -no_inverters
 
+# Options that only laypnr's timing repair has
+# Without -hold_missed_only its hold repair also pads ends that already meet the hold margin, for
+# coupling and variation, up to 3% of the area under a tree with skew on purpose. Sign-off reads
+# hold with its own 50 ps of uncertainty, and release 1.0 spent about 6,500 cells on that padding.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # The tree and routing stages take 8 threads; detailed routing is most of the run.
 ROUTE_THREADS ?= 8
 ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
@@ -17,8 +23,8 @@ ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
 
 # The flow does not follow the hooks of its later stages, so the stages after placement are cleared
 # when the content of those scripts changes.
-ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl grt.tcl parasitics_global_route.tcl antenna.tcl \
-  fill.tcl config_route.mk) \
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl scan_order.tcl grt.tcl parasitics_global_route.tcl \
+  antenna.tcl fill.tcl config_route.mk) \
   $(TOOLS_DIR)/route.mk
 ROUTE_STAMP := $(LAYOUT_RESULTS)/route_scripts.sha1
 

@@ -60,7 +60,8 @@ LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sd
 
 # The flow does not follow its hooks and settings, so a change there clears the stages after synthesis.
 LAYOUT_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk func.sdc tracks.tcl fastroute.tcl pins.tcl floorplan.tcl \
-  scan_cells.tcl scan_swap.tcl macros.tcl pdn.tcl scan_stitch.tcl fence_buffers.tcl parasitics.tcl)
+  scan_cells.tcl scan_swap.tcl macros.tcl pdn.tcl scan_stitch.tcl tie_share.tcl global_place.tcl fence_buffers.tcl \
+  parasitics.tcl)
 
 $(LAYOUT_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(CORE_AREA_FILE)
 	$(LAYOUT_FLOW) synth
