@@ -446,7 +446,7 @@ def scan_hops(design, flops):
     hops = []
     starts = 0
     for flop in flops:
-        driver, pin = design.source(design.netlist.cells[flop][1]["SCD"])
+        driver, pin = design.true_source(design.netlist.cells[flop][1]["SCD"])
         if driver in flops and pin == "Q":
             hops.append((driver, flop))
         elif driver in design.netlist.ports:
