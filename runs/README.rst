@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 26 (runs 13 to 19 wrote earlier layouts'); the sign-off command
+otherwise. ``signoff.csv`` holds the main figures of run 33 (runs 13 to 30 wrote earlier layouts'); the sign-off command
 wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -330,3 +330,24 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - as run 26
      - 2,632,001 (cells)
      - ``031_area_table_release_1_0.rst``
+   * - 32
+     - fb7c449
+     - seven trial layouts of release 1.1's flow through the ECO stage, draws 2 and 3 of the last with
+       sign-off's slack and routing checks
+     - +0.103 to +0.371 (sign-off, trials 3 and 7)
+     - 0.00
+     - +0.058 to +0.098 fast (func, sign-off)
+     - 1 to 10 (last global route)
+     - 0 (router)
+     - 2,528,283 (cells, trial 7)
+     - ``032_release_1_1_trials.rst``
+   * - 33
+     - 96b81e2
+     - whole sign-off of release 1.1 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv`` renewed
+     - +0.220
+     - 0.00
+     - +0.055 fast (func)
+     - 8 (last global route)
+     - 0 (router and kit deck)
+     - 2,528,283 (cells)
+     - ``033_whole_signoff_96b81e2.rst``
