@@ -290,6 +290,15 @@ The minimum length of each reset is the longest chain it must clear:
 - ``ring_rst_n``: 3 ``ring_clk`` cycles to clear the node, and the core side must see it through two flops on
   ``core_clk``; 16 ``ring_clk`` cycles cover both.
 
+The first two stages of the ``core_clk`` synchronizer stand in a small fence of their own beside the
+``core_rst_n`` pin at the south-west corner, so that the pin's wire to them is short and crosses no other
+fence. What they drive, the third stage and the asynchronous resets, is timed on ``core_clk`` like any
+other register path. In release 1.0 the synchronizer stood near the middle of the die, the wire to it ran
+through the lane fences, where no buffer can stand, and its recovery slack depended on the placer's draw
+(run 24). The third stage is not fenced, because it also gates the AXI port's ready outputs on the north
+edge. Every reset pin keeps at least 0.5 ns of removal slack, and the ECO stage puts a delay cell in front
+of the pins that have less.
+
 Modes and scan
 --------------
 
@@ -298,7 +307,10 @@ The block has two modes. In ``func`` ``scan_mode`` and ``scan_en`` are 0. In ``s
 and the memory enables are held low. Scan uses 13 chains, each inside one clock domain (0 to 7 on
 ``core_clk``, 8 to 11 on ``rx_clk0`` to ``rx_clk3``, 12 on ``ring_clk``), so no lockup latch is needed.
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement, and no
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. Once the clock trees are built, each chain keeps its flops but
+is reordered to visit the flops of one clock leaf after another, with the leaves in a serpentine over the
+die. Stitched by location alone, most hops ran between neighbouring leaves, and their skew took some 10,000
+hold cells in release 1.0 (runs 31 and 32).
 
 Floorplan
 ---------
@@ -310,6 +322,11 @@ computed from the synthesized netlist whenever it changes. Its cells come to 2.1
 the tree, the repair and the rebuilt buffers. With 1.68 mm2 of macros that is 4.21 mm2, a core of 6.79 mm2,
 or 3,192.48 x 2,128.14 um. Run 8's layout holds 2.31 mm2 of cells after placement (58.8% of the core with the
 macros) and 2.55 mm2 after the ECO (62.4%).
+
+The outline has been frozen since the RTL freeze, and the die area goal holds it. The closure fixes of
+release 1.0 filled it to 63.5% after the ECO (run 26). Release 1.1 takes it back under 62% without a change
+to the RTL: the scan chains are reordered by clock leaf, tie cells are shared by nearby pins, and hold is
+repaired to the flow's margin without further padding (runs 31 and 32).
 
 Macros are not rotated, since their power pins run upright on Metal4 and are crossed by the Metal5 straps.
 Each bank is a facing pair, in which the outer macro's pins and the inner macro's pins face a 160 um channel,

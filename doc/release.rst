@@ -1,12 +1,187 @@
+Releases
+========
+
+Each release of hydroid_rxtl is the signed-off block as the chip team receives it: the views that
+``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
+repository. Release 1.1 is the current one. Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and
+30 did byte for byte from later commits of its line.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the frozen outline back to the specification's 62% without a change to the RTL or the
+testbench, and removes the two weaknesses of release 1.0 that depended on the placer's draw where it could.
+The ports, the function and the cycle behaviour are those of release 1.0, and its bench, coverage, mutant
+and gate-level runs pass unchanged.
+
+Version
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.1
+   * - Commit
+     - 96b81e2 (design, constraints and flow). Later commits change documents and ``runs/signoff.csv`` only.
+   * - Sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 96b81e2 with an empty HOME (run 33,
+       signoff 1.6d, 1 h 45 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, and the project's clock, Gray
+       bus, SPEF connection, four-state reset and scan shift checks passed
+   * - Record
+     - ``runs/033_whole_signoff_96b81e2.rst``; figures in ``runs/signoff.csv``
+   * - Views
+     - ``make views`` in run 33's build folder, ``VIEWS CHECK PASS`` (``doc/integration.rst``)
+   * - CI
+     - ``.ci/run`` with an empty HOME passed on a clean clone of 96b81e2 in 28 min (exit 0), the mutant
+       check included
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 31 tabled where release 1.0's cell area went, and run 32 took the flow through seven trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - Scan chains reordered after the clock tree, so that each chain visits one leaf's flops after
+       another (``flow/scan_order.tcl``)
+     - 10,400 of release 1.0's 12,568 hold cells sat on scan hops between leaves. Run 33's layout has
+       2,160 hold cells in all (``make area-table``).
+   * - Hold repaired to the flow's 0.1 ns margin without padding at every step (``HOLD_REPAIR_ARGS``)
+     - The layout tool's hold repair had padded ends that already met the margin, about 6,500 cells in
+       release 1.0's ECO stage.
+   * - Tie cells shared by up to eight pins within squares of 40 um after global placement
+       (``flow/tie_share.tcl``)
+     - 7,857 tie cells in release 1.0, 6,524 in run 33's layout, of which 2,240 are the SRAMs' test
+       pins' own.
+   * - The first two stages of the ``core_clk`` reset synchronizer in a fence beside ``core_rst_n``
+       (``flow/floorplan.tcl``)
+     - The wire from the pin to the synchronizer crossed the lane fences, and one placer draw of run 24
+       missed recovery by 0.335 ns. Recovery into the synchronizer is now +5.5 ns on three draws.
+   * - Delay cells in the ECO stage where a reset pin has under 0.6 ns of removal slack at fast
+       (``flow/eco.tcl``)
+     - Release 1.0 met removal by +0.265 ns at the ring's counters, against a target of 0.5 ns.
+
+Utilization fell from 63.50% to 61.97% of the core after the ECO. The outline, die area, macros, queue
+depths and tracker entries are unchanged.
+
+Targets
+~~~~~~~
+
+Each target against its measured figure in run 33, and release 1.0's in run 26. Timing is sign-off's, with
+extracted parasitics and 5% OCV. The clock and Gray bus figures come from the project's own reports on
+sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1 (run 33)
+     - Release 1.0 (run 26)
+   * - Die area (goal)
+     - at most 6,970,000 um2
+     - 6,909,810 um2
+     - 6,909,810 um2
+   * - Utilization after the ECO
+     - 62%
+     - 61.97%
+     - 63.50%
+   * - Cell area
+     - none stated
+     - 2.528 mm2
+     - 2.632 mm2
+   * - Setup at slow, ``func``
+     - no negative slack
+     - +0.220 ns
+     - +0.105 ns
+   * - Setup at slow, ``shift``
+     - no negative slack
+     - +1.613 ns
+     - +1.221 ns
+   * - Hold at slow, ``func`` and ``shift``
+     - no negative slack
+     - +0.125 ns, +0.293 ns
+     - +0.278 ns, +0.294 ns
+   * - Hold at fast, ``func`` and ``shift``
+     - no negative slack
+     - +0.055 ns, +0.092 ns
+     - +0.109 ns, +0.117 ns
+   * - Recovery, every corner
+     - no negative slack (0.5 ns aimed for)
+     - +0.667 ns (``rx_rst_n1``, slow); ``core_rst_n`` +5.559 ns
+     - +0.944 ns (``core_rst_n``, slow)
+   * - Removal, every corner
+     - no negative slack (0.5 ns aimed for)
+     - +0.639 ns (lane 1's reset, fast)
+     - +0.265 ns (``ring_clk`` reset, fast)
+   * - ``core_clk`` insertion and skew, slow
+     - 3.0 ns, 0.6 ns
+     - 2.663 ns, 0.454 ns
+     - 2.733 ns, 0.427 ns
+   * - ``core_clk`` insertion and skew, fast
+     - 3.0 ns, 0.6 ns
+     - 1.306 ns, 0.304 ns
+     - 1.303 ns, 0.260 ns
+   * - ``rx_clkN`` insertion and skew, slow, worst lane
+     - 2.7 ns, 0.5 ns
+     - 1.785 ns, 0.312 ns
+     - 1.997 ns, 0.310 ns
+   * - Gray pointer buses, delay and spread, slow, worst bus
+     - 6.0 ns, 1.0 ns
+     - 0.888 ns, 0.492 ns
+     - 1.140 ns, 0.735 ns
+   * - Static IR drop, VDD and VSS
+     - 3% per rail
+     - 0.235%, 0.185%
+     - 0.251%, 0.188%
+   * - Power, ``workload`` run at typical
+     - none stated
+     - 134.5 mW
+     - 133.2 mW
+   * - Global-route overflow when detailed routing starts
+     - none
+     - 8 edges one track over (draws 2 and 3: 3 and 10)
+     - 7 edges one track over
+   * - DRC with the kit's deck, LVS, routing
+     - no violation
+     - 0, clean (315,166 instances, 131,896 nets, 771 ports), 0
+     - 0, clean, 0
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 98.2% and 97.0%; 29 of 30 and 17 of 20
+     - 98.2% and 97.0%; 29 of 30 and 17 of 20
+
+The bench, the ppm runs and the two latency figures are those of release 1.0, since the RTL and the bench
+did not change, and run 33's bench check passed on them.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. ``README.rst`` lists the weaknesses in full. Against release 1.0:
+
+- Global routing still leaves edges one track over when detailed routing starts, on every draw (8, 3 and
+  10 on draws 1 to 3). Every draw routed with no router violation.
+- The utilization target is met by 0.03 points on the default draw, and draw 3 of run 32 came to 61.99%.
+- Hold at fast is +0.055 ns, 5 ps over the 0.050 ns that this release aimed to keep.
+- Power rose by about 1%, in the clock tree.
+- The ``core_rst_n`` recovery no longer depends on the draw, and removal keeps 0.5 ns.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of hydroid_rxtl is the signed-off block as the chip team receives it: the views that
 ``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
 repository.
 
 Version
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +212,7 @@ Version
      - ``.ci/run`` with an empty HOME on a clean clone, see CI below
 
 Targets
--------
+~~~~~~~
 
 Each target of the specification against its measured figure in run 26. Timing is sign-off's, with
 extracted parasitics and 5% OCV. The clock and Gray bus figures come from the project's own reports on
@@ -127,7 +302,7 @@ sign-off's parasitics.
      - 0 opens, 0 shorts, 0 violations, no net above Metal5
 
 Gray pointer buses
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 Every bus from the routed, extracted database, at slow and fast (limits 6.0 ns of delay and 1.0 ns of
 arrival spread).
@@ -182,7 +357,7 @@ arrival spread).
      - 0.238
 
 CI
---
+~~
 
 ``.ci/run`` with an empty HOME on a clean clone of commit 53ece9e passed in 30 min 52 s (exit 0), on
 eight jobs: the sign-off command's design, bench and coverage checks, synthesis, placement with the
@@ -195,7 +370,7 @@ After the release, commit 05823a2 added a testbench case and the mutant proofs; 
 minutes and the whole sign-off in run 30.
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing stands in ``signoff/pending``. The weaknesses below were found by runs and by reading the design,
 and none was removed. ``README.rst`` gives the causes in full.
