@@ -30,13 +30,17 @@ Version
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 96b81e2 with an empty HOME (run 33,
        signoff 1.6d, 1 h 45 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, and the project's clock, Gray
        bus, SPEF connection, four-state reset and scan shift checks passed
+   * - Release bars
+     - ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release`` on run 33's layout in its
+       build folder, after run 33 renewed the record (34 min): ``SIGNOFF PASS hydroid_rxtl: 30 passed``,
+       the record check comparing 18 of 18 figures, nothing open
    * - Record
      - ``runs/033_whole_signoff_96b81e2.rst``; figures in ``runs/signoff.csv``
    * - Views
      - ``make views`` in run 33's build folder, ``VIEWS CHECK PASS`` (``doc/integration.rst``)
    * - CI
-     - ``.ci/run`` with an empty HOME passed on a clean clone of 96b81e2 in 28 min (exit 0), the mutant
-       check included
+     - ``.ci/run`` with an empty HOME passed on clean clones of 96b81e2 and d3048db in 28 min each
+       (exit 0), the mutant check included
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -233,6 +233,16 @@ without timing weights, ended with the same counts. A loop that blocked the over
 neighbours, legalized and routed again went from 3 to 1, 1 to 1 and 2 to 4 edges after five rounds, so it
 was stopped. Detailed routing ended with no violation in every trial and draw.
 
+While run 33 ran, two probes from the floorplan to the global route looked at the remaining edges. Every
+horizontal edge over capacity in run 33's route lies on a TopMetal1 strap column, where the via stacks
+from the rails take horizontal tracks (those edges hold 19 to 25 tracks), and
+the upright edge at (1404, 547) lies in the 1 um of a gcell that bank 3's inner macro leaves free. With the
+TopMetal1 straps at twice the pitch (a scratch copy of ``flow/pdn.tcl``, each net every 151.2 um), the
+last global route left 4 edges on the default draw and 6 on draw 3, against 8 and 10. The rest lay on the
+strap columns that stay at x 1157 and 1384 um, which the wires over corridor B cross above the south band,
+and at the gcells beside bank 3's inner macro that its edges cut to 1 um and 0.6 um. The wider pitch changes
+the block's supply pins, and its IR drop was not run, so it was not adopted.
+
 Not tried
 ---------
 

@@ -174,8 +174,29 @@ Views
 Liberty models never more than 4.7 ps optimistic (late clock-to-output of ``dll_credit_pd[4]`` at typical) and
 at most 53.6 ps pessimistic (the hold of ``axi_bready`` at slow) against the netlist's own port timing.
 
+Release bars
+------------
+
+With ``runs/signoff.csv`` renewed in the clone, the same layout then ran the release bars in the same
+build folder, with an empty HOME::
+
+   signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release -j 6 --out build/signoff/release
+
+It ended with exit code 0 after 34 min (02:12 to 02:46)::
+
+   PASS  drc          3 of 3 items passed, 1602 s
+   PASS  mutants      2 of 2 items passed, 2056 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hydroid_rxtl: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in the run above, with the same figures. A release of over 10,000 cells leaves
+out the kit's extra DRC rules, which the run above ran (``note: the kit's extra rules were not run: this is
+a release of over 10,000 cells``), and allows nothing on the pending list, which is empty.
+
 Not run
 -------
 
-Nothing of ``make signoff`` was left out. The release bars ran afterwards on the same layout (run 33's
-build folder) with the renewed record; see below. ``make density`` and ``make proofs`` were not run.
+Nothing of ``make signoff`` was left out. ``make density`` and ``make proofs`` were not run on this commit.
+CI (``.ci/run``, empty HOME) passed on clean clones of 96b81e2 and d3048db in
+28 min each.

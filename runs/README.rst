@@ -343,7 +343,8 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - ``032_release_1_1_trials.rst``
    * - 33
      - 96b81e2
-     - whole sign-off of release 1.1 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv`` renewed
+     - whole sign-off of release 1.1 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv`` renewed; release bars on
+       the same layout, SIGNOFF PASS
      - +0.220
      - 0.00
      - +0.055 fast (func)
