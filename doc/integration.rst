@@ -242,9 +242,9 @@ Fill and density
 ----------------
 
 The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
-The kit's density deck, run on release 1.0's ECO layout (``make density``, in the build folder of run 28),
-measures the block alone as follows, so the minimums must be met by the chip's fill, which covers the
-block too. It was not run on release 1.1's layout, whose cells cover about 4% less area.
+The kit's density deck, run on run 33's ECO layout (``make density`` on the same layout in another build
+folder, its DEF byte for byte run 33's, 19 min), measures the block alone as follows, so the minimums must
+be met by the chip's fill, which covers the block too.
 
 .. list-table::
    :header-rows: 1
@@ -253,25 +253,25 @@ block too. It was not run on release 1.1's layout, whose cells cover about 4% le
      - Density
      - Kit's range
    * - Activ
-     - 32.1%
+     - 31.9%
      - 35 to 55%
    * - GatPoly
-     - 19.3%
+     - 19.6%
      - at least 15%
    * - Metal1
-     - 29.2%
+     - 28.8%
      - 35 to 60%
    * - Metal2
-     - 16.1%
+     - 15.9%
      - 35 to 60%
    * - Metal3
-     - 20.2%
+     - 21.1%
      - 35 to 60%
    * - Metal4
-     - 20.0%
+     - 20.1%
      - 35 to 60%
    * - Metal5
-     - 15.7%
+     - 15.8%
      - 35 to 60%
    * - TopMetal1
      - 13.1%

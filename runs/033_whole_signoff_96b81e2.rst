@@ -197,6 +197,9 @@ a release of over 10,000 cells``), and allows nothing on the pending list, which
 Not run
 -------
 
-Nothing of ``make signoff`` was left out. ``make density`` and ``make proofs`` were not run on this commit.
+Nothing of ``make signoff`` was left out. ``make proofs`` was not run on this commit. ``make density`` ran
+afterwards on the same layout in another build folder (its DEF byte for byte this run's), in 19 min: Activ
+31.9%, GatPoly 19.6%, Metal1 28.8%, Metal2 15.9%, Metal3 21.1%, Metal4 20.1%, Metal5 15.8% and TopMetal1
+13.1%, so every minimum but GatPoly's fails without the chip's fill, as in release 1.0.
 CI (``.ci/run``, empty HOME) passed on clean clones of 96b81e2 and d3048db in
 28 min each.
