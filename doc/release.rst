@@ -39,8 +39,8 @@ Version
    * - Views
      - ``make views`` in run 33's build folder, ``VIEWS CHECK PASS`` (``doc/integration.rst``)
    * - CI
-     - ``.ci/run`` with an empty HOME passed on clean clones of 96b81e2 and d3048db in 28 min each
-       (exit 0), the mutant check included
+     - ``.ci/run`` with an empty HOME passed on clean clones of 96b81e2, d3048db and 4e92b20 in 27 to 28
+       min each (exit 0), the mutant check included
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
