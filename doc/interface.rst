@@ -40,8 +40,8 @@ All resets are active low and assert asynchronously. A reset of one domain alone
      - is a link-down event. It clears every ``core_clk`` unit, the register file, the framer's expected
        sequence number, the read sides of the elastic buffers, the pending store, tracker and header store,
        and the AXI port. The lanes' write sides are held. Buffer contents stay. Ready and valid outputs go
-       low at once and stay low until three cycles after release. The link partner restarts its sequence
-       numbers at 0 and retrains (TS1, TS2, then SKP ordered sets), so the deskew stage can align again.
+       low at once. The link partner restarts its sequence numbers at 0 and retrains (TS1, TS2, then SKP
+       ordered sets), so the deskew stage can align again.
    * - ``rx_rst_nN``
      - 16 ``rx_clkN`` cycles
      - restarts lane N's elastic buffer on both sides through a handshake. The deskew stage loses alignment
@@ -49,14 +49,17 @@ All resets are active low and assert asynchronously. A reset of one domain alone
        lanes realign on the next ordered set.
    * - ``ring_rst_n``
      - 16 ``ring_clk`` cycles
-     - abandons the ring frame in progress. Register values stay.
+     - abandons the ring frame in progress. Register values stay. An access whose frame was received whole
+       may or may not be done, so a ring master reads back what it must know, an ``MBX_POP`` included, before
+       it sends the access again.
 
 ``core_rst_n`` is also the reset of the AXI interface (ARESETn). AXI4 gives both sides of an interface one
 reset, so the buffer manager must be in reset whenever ``core_rst_n`` is low. A burst open at the manager
 across a core reset is abandoned by both sides.
 
-No port accepts a transfer while the logic behind it is in reset. The first cycle in which a port may accept
-a transfer after ``core_rst_n`` rises is the third ``core_clk`` edge after release.
+No port accepts a transfer while the logic behind it is in reset. Counting the first ``core_clk`` edge that
+samples ``core_rst_n`` high as edge 1, ready and valid outputs are low through edge 3, and the first transfer
+is taken on edge 4, or one edge later when the release falls close to a sampling edge.
 
 After ``rx_rst_nN`` rises, lane N ignores its PIPE inputs until both sides of its elastic buffer have restarted.
 Counting the ``rx_clkN`` edges from the first one that samples ``rx_rst_nN`` high as edge 1, the lane takes
@@ -164,9 +167,10 @@ Receive path
 
 The link partner stripes each packet over the four lanes, symbol k on lane k mod 4. The block keeps the
 lanes' fill near half by dropping or adding SKP symbols of SKP ordered sets, aligns the lanes on the COM of
-TS1, TS2 and SKP ordered sets, and absorbs up to 8 ns of lane-to-lane skew. Ordered sets never reach the
-framer. A lane whose elastic buffer overflows or underflows counts the event. Sustained traffic with lanes
-600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol times never does.
+TS1, TS2 and SKP ordered sets, and absorbs up to 8 ns of lane-to-lane skew. A SKP symbol is dropped only
+from a SKP ordered set that carries at least two, as every PCIe transmitter sends three. Ordered sets never
+reach the framer. A lane whose elastic buffer overflows or underflows counts the event. Sustained traffic
+with lanes 600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol times never does.
 
 The framer checks each TLP's LCRC and sequence number and reports it on ``dll_seq_*``. The expected
 sequence number starts at 0 after a core reset. A TLP is
@@ -174,27 +178,32 @@ sequence number starts at 0 after a core reset. A TLP is
 - accepted if its LCRC is good and its number is the expected one, which then advances;
 - a duplicate if its number lies in the 2,048 numbers before the expected one (modulo 4096);
 - out of sequence otherwise;
-- bad LCRC if its LCRC is wrong (this wins over the sequence checks);
+- bad LCRC if its LCRC is wrong (this wins over the sequence checks), including a TLP that ends with EDB and
+  an LCRC that is not inverted;
 - nullified if it ends with EDB and an inverted LCRC;
 - malformed if it is otherwise accepted but its length field disagrees with the DWs received, its payload
   exceeds the payload limit, a memory request crosses a 4 KB boundary, or its type is unknown;
 - poisoned if it is otherwise accepted and has EP set;
 - a receiver overflow if it is a non-posted request that would be accepted, malformed or poisoned, but arrives
   with no non-posted header credit left (see Credits);
-- a framing error if it holds an error symbol or a K symbol other than END or EDB, or has no END.
+- a framing error if it holds an error symbol, a K symbol other than END or EDB, or an END or EDB that is
+  not on lane 3, or has no END.
 
-A receiver overflow is reported with status 5, the code of a malformed TLP. The field's eight codes are all
-taken, and the link layer handles both alike: it acknowledges the TLP, and the TLP does not act. The event
-counters tell the two apart. Malformed, poisoned and overflowing TLPs advance the expected sequence number,
-because their LCRC and number were good.
+A TLP with TD set carries one digest DW after its data, which the length check counts and the block does
+not check. A receiver overflow is reported with status 5, the code of a malformed TLP. The field's eight codes
+are all taken, and the link layer handles both alike: it acknowledges the TLP, and the TLP does not act. The
+event counters tell the two apart. Malformed, poisoned and overflowing TLPs advance the expected sequence
+number, because their LCRC and number were good.
 A start symbol inside an open packet ends that packet with a framing error and is dropped itself, and the
 rest of a word after a framing error is skipped, so a TLP whose STP falls there, or whose sequence bytes are K
-symbols, gets no report and is counted only. A TLP longer than 1,030 DWs, or ending before three DWs, is a
-framing error. The payload limit applies to every TLP with data, and the 4 KB check to MRdLk too. The last
-beat of a framing-error TLP may carry no DW (``tlp_keep`` 0); the framer never emits an empty last beat for a
-TLP whose DWs all arrived. The framing-error counter counts each 16-symbol word in which the framer sees a
-framing error, so one damaged TLP can count more than once (its abort, then its END seen outside a packet),
-and two errors in one word count once. A TLP that goes unreported is never acknowledged, so the link
+symbols, gets no report and is counted only. A TLP longer than 1,029 DWs, or ending before three DWs, is a
+framing error. An error symbol outside a packet is a framing error, and a DLLP that holds one, or that does
+not end with END, is dropped as a framing error. The payload limit applies to every TLP with data, and the
+4 KB check to MRdLk too. The last beat of a framing-error TLP may carry no DW (``tlp_keep`` 0); the framer
+never emits an empty last beat for a TLP whose DWs all arrived. The framing-error counter counts each
+16-symbol word in which the framer sees a framing error, so one damaged TLP can count more than once (its
+abort, then its END seen outside a packet), and two errors in one word count once. One damaged PIPE word can
+fall into two 16-symbol words and count twice. A TLP that goes unreported is never acknowledged, so the link
 partner replays it.
 
 Reports keep a fixed distance from the wire. The framer takes the deskewed stream as 16-symbol words, one a
@@ -220,7 +229,7 @@ Only accepted TLPs act, as the following table gives.
      - Outcome
    * - MWr hitting an enabled window with write rights, wholly inside its region
      - Stored in the buffer once the whole TLP has been accepted.
-   * - MWr that misses every window or leaves its window's region
+   * - MWr that misses every window, lacks write rights or leaves its window's region
      - Dropped and counted (``no_window`` or ``region_overrun``).
    * - MRd hitting a window with read rights, wholly inside its region
      - Answered with successful completions.
@@ -251,7 +260,8 @@ the SSD. Their completions carry at most two data DWs and land in the receive ma
 and the ring pops an entry far more slowly than completions arrive, so a ninth outstanding read would be
 lost in the mailbox anyway. The block therefore takes without loss every run of back-to-back TLPs that holds
 at most ten TLPs of 4k + 1 DWs: eight completions and the two posted TLPs that the posted credits allow.
-TLPs reported as malformed, such as an AtomicOp, are left out of this bound.
+A run that also holds malformed TLPs of 4k + 1 DWs, such as AtomicOps, is not covered by this bound and can
+lose a beat as described below.
 
 Beyond the bound a TLP can lose a data beat. That TLP is reported as a framing error (status 7) and counted
 as one (counter 6), and the expected sequence number stays where it was. The rest of the run is then
@@ -274,7 +284,8 @@ Eight windows map PCIe addresses onto the buffer. Window w is enabled when its p
 by address A when base <= A < base + pages x 4096, compared over all 64 bits. The buffer byte address is
 offset x 4096 + (A - base), modulo 32 KB. Bases and offsets are 4 KB aligned, so the low 12 bits of a PCIe
 address and its buffer address agree. A request is inside its region when every byte of it lies in the
-window. Windows are checked on the TLP's first beat. A window register written over the ring applies to every
+window. Where windows overlap, the lowest-numbered window that is hit serves the request, with its rights and
+region. Windows are checked on the TLP's first beat. A window register written over the ring applies to every
 TLP whose header leaves the framer two or more cycles after the write has taken effect in the register file;
 a TLP already in the decoder uses the values it saw. The ring answers a write well after that, so a TLP sent
 after the answer always sees the new window.
@@ -293,19 +304,22 @@ the end of the read, so a completion starting at address a carries
 
 rounded out to whole DWs. For example, a read of 300 bytes at 0x1234 with P = 256 gives completions of 204
 bytes (0x1234 to 0x12ff) and 96 bytes. Completions of one tag leave in address order; completions of
-different tags may interleave.
+different tags may interleave. A zero-length read (length 1, no byte enabled) is answered with one CplD of one
+DW, byte count 1 and the lower address of that DW.
 
 Every completion starts with a header beat holding the three DWs of the PCIe completion header: CplD (or Cpl
-for UR), TC and attributes of the request, length in DW, completer ID from ``CONTROL``, status (successful or
-UR), BCM 0, byte count (the bytes that remain of the request, including this completion, 4096 as 0), requester
-ID and tag of the request, and the lower address (bits [6:0] of the completion's first byte address; 0 for
-UR). Data beats follow, with data DW0 the DW that holds the lower address. A completion never has a gap once
-its header has gone, and completions follow one another without an idle cycle while ``cpl_ready`` is high.
+for UR), TC and the relaxed ordering and no snoop attributes (Attr[1:0]) of the request, length in DW,
+completer ID from ``CONTROL``, status (successful or UR), BCM 0, byte count (the bytes that remain of the
+request, including this completion, 4096 as 0), requester ID and tag of the request, and the lower address
+(bits [6:0] of the completion's first byte address, or 0 for the UR of a configuration or I/O request).
+ID-based ordering (Attr[2]) is 0. Data beats follow, with data DW0 the DW that holds the lower address. A
+completion never has a gap once its header has gone, and completions follow one another without an idle cycle
+while ``cpl_ready`` is high.
 
 A 4 KB read at a 256-byte limit leaves in 16 completions of 17 beats, 272 cycles from its first header beat
 to its last data beat. On an idle block the first header beat of a read is on ``cpl_valid`` 11 cycles after
 the cycle of the read's ``dll_seq_valid`` report, or 12 when its first data beat spans two buffer lines
-(a lower address whose DW is not the first of a 16-byte line), within the limit of 13.
+(the lower address's DW within its line plus the DWs of the beat exceed four), within the limit of 13.
 
 A read waits until every posted write accepted before it has been written into the buffer, so it always
 returns the data of those writes.
@@ -395,7 +409,8 @@ AXI port
 --------
 
 The port follows the AXI4 subset of the reference document "AXI Engine Verification Campaign" (sections "AXI
-rule", "This design" and "Write engine rule"), widened to 128-bit data and 16 strobes.
+rule" and "This design", and the rows of "Write engine rule" that the table names), widened to 128-bit
+data and 16 strobes.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +433,14 @@ rule", "This design" and "Write engine rule"), widened to 128-bit data and 16 st
    * - Responses
      - One B per burst, DECERR, else SLVERR, else OKAY. The last beat of a burst waits while the B buffer is
        full.
+   * - Write timing
+     - The rows "Buffers", "Ready", "Early data", "Burst end", "B space" and "Status" of the reference's
+       "Write engine rule" hold. A W beat is used on the first edge that follows its own W handshake, its
+       burst's AW handshake and the use of the beat before it, and on which its bank grants the access. A
+       beat that writes nothing needs no grant. The B response is stored, and the descriptor freed, on the
+       edge that uses the last beat. With idle banks, a burst that finds the port empty, and whose AW
+       handshake comes no later than its first W handshake, raises BVALID one cycle after its last W
+       handshake, and the B handshake can come on the next edge.
    * - Reads
      - ARREADY is 1 while fewer than 4 read bursts are outstanding. R beats return in AR order, so responses
        of one ID keep request order.
@@ -433,8 +456,8 @@ first), and byte 7 the status. The block takes whole frames. Every frame leaves 
 an answered frame leaves with hop 127, which no later node takes. A frame with hop 0 is for this block: it
 performs the access and the frame leaves with the read data (the written data for a write) and a status of 0
 (done), 1 (busy, the core is in reset and nothing was done) or 2 (no register at that address). Frames leave
-with ``ring_out_valid`` high on eight consecutive edges. A frame may follow the previous one back to back,
-because an access completes within the eight cycles of the next frame's arrival.
+with ``ring_out_valid`` high on eight consecutive edges, in the order they arrive. A frame may follow the
+previous one back to back, because an access completes within the eight cycles of the next frame's arrival.
 
 After ``ring_rst_n`` rises, the first byte of a frame may arrive on the third ``ring_clk`` edge or later.
 The node keeps no marker of frame boundaries other than its byte count, so a frame must never be cut short.
@@ -478,12 +501,16 @@ mailbox does nothing, and a counter cleared in the cycle of an event reads 0.
    * - 0x0220 + 4i
      - ``MBX_DATA`` i
      - Read only, DW i (0 to 5) of the oldest entry: header DW0 to DW3 (DW3 is 0 for a 3-DW header), then
-       data DW0 and DW1.
+       data DW0 and DW1. DWs that the entry does not carry read 0. With the mailbox empty the value is
+       undefined.
+
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 Event counters, by k: 0 bad LCRC, 1 duplicate, 2 out of sequence, 3 nullified, 4 malformed, 5 poisoned,
-6 framing error, 7 bad DLLP CRC, 8 DLLP queue overflow, 9 no window, 10 region overrun, 11 mailbox large,
-12 mailbox full, 13 Unsupported Request, 14 write queue overflow, 15 non-posted overrun, 16 to 19 lane 0 to 3
-overflow, 20 to 23 lane underflow, 24 to 27 lane decode error, 28 deskew error.
+6 framing error, 7 bad DLLP CRC, 8 DLLP queue overflow, 9 no window (an MRd or MWr that hits no enabled
+window or whose window lacks the right it needs), 10 region overrun, 11 mailbox large, 12 mailbox full,
+13 Unsupported Request, 14 write queue overflow, 15 non-posted overrun, 16 to 19 lane 0 to 3 overflow,
+20 to 23 lane underflow, 24 to 27 lane decode error, 28 deskew error.
 
 Where requests meet
 -------------------
@@ -507,6 +534,9 @@ Where requests meet
        Otherwise the order is free.
    * - A window changed over the ring while a request uses it
      - A TLP uses the window as it was when its header left the framer.
+   * - ``CONTROL`` written while reads are open
+     - Which completions take the new completer ID and payload limit is free. Each completion uses one value
+       of each.
    * - Tag reuse
      - Tags are not checked. Two reads with one tag are answered in arrival order of each read's
        completions, and their completions may interleave.
