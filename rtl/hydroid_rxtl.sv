@@ -224,6 +224,7 @@ module hydroid_rxtl #(
   logic         count_poisoned;
   logic         count_framing;
   logic         count_bad_dllp;
+  logic         count_bad_dllp_pair;
   logic         count_dllp_overflow;
   logic         count_np_overrun;
   logic         credit_nph;
@@ -256,6 +257,7 @@ module hydroid_rxtl #(
     .count_poisoned        (count_poisoned),
     .count_framing         (count_framing),
     .count_bad_dllp        (count_bad_dllp),
+    .count_bad_dllp_pair   (count_bad_dllp_pair),
     .count_dllp_overflow   (count_dllp_overflow),
     .count_np_overrun      (count_np_overrun)
   );
@@ -665,7 +667,8 @@ module hydroid_rxtl #(
     .link_aligned    (link_aligned),
     .mbx_push        (mbx_push),
     .mbx_entry       (mbx_entry),
-    .count_pulse     (count_pulse)
+    .count_pulse     (count_pulse),
+    .count_bad_dllp_pair (count_bad_dllp_pair)
   );
 
   // Port handshakes are held low from the moment the core reset asserts

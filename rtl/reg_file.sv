@@ -24,7 +24,8 @@ module reg_file (
   input  logic           link_aligned,
   input  logic           mbx_push,
   input  logic [191:0]   mbx_entry,
-  input  logic [28:0]    count_pulse
+  input  logic [28:0]    count_pulse,
+  input  logic           count_bad_dllp_pair
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4852_0001;
@@ -34,6 +35,7 @@ module reg_file (
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
 
   localparam int COUNTERS = 29;
+  localparam int COUNT_BAD_DLLP = 7;
   localparam int COUNT_MAILBOX_FULL = 12;
   localparam int MAILBOX_ENTRIES = 8;
 
@@ -215,6 +217,11 @@ module reg_file (
       for (int k = 0; k < COUNTERS; k++) begin
         if (access && request_write && is_counter && counter_index == 5'(k)) begin
           counter[k] <= 16'd0;
+        end else if (k == COUNT_BAD_DLLP) begin
+          // One 16-symbol word can end two bad DLLPs
+          if (event_pulse[k] && counter[k] != 16'hffff) begin
+            counter[k] <= (count_bad_dllp_pair && counter[k] != 16'hfffe) ? counter[k] + 16'd2 : counter[k] + 16'd1;
+          end
         end else if (event_pulse[k] && counter[k] != 16'hffff) begin
           counter[k] <= counter[k] + 16'd1;
         end

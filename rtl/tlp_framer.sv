@@ -33,6 +33,7 @@ module tlp_framer (
   output logic         count_poisoned,
   output logic         count_framing,
   output logic         count_bad_dllp,
+  output logic         count_bad_dllp_pair,
   output logic         count_dllp_overflow,
   output logic         count_np_overrun
 );
@@ -485,6 +486,7 @@ module tlp_framer (
     .dll_dllp_valid      (dll_dllp_valid),
     .dll_dllp_data       (dll_dllp_data),
     .count_bad_dllp      (count_bad_dllp),
+    .count_bad_dllp_pair (count_bad_dllp_pair),
     .count_dllp_overflow (count_dllp_overflow)
   );
 

@@ -8,6 +8,7 @@ module tlp_framer_dllp (
   output logic        dll_dllp_valid,
   output logic [31:0] dll_dllp_data,
   output logic        count_bad_dllp,
+  output logic        count_bad_dllp_pair,
   output logic        count_dllp_overflow
 );
 
@@ -98,6 +99,7 @@ module tlp_framer_dllp (
         queue_valid[i] <= 1'b0;
       end
       count_bad_dllp <= 1'b0;
+      count_bad_dllp_pair <= 1'b0;
       count_dllp_overflow <= 1'b0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -112,6 +114,7 @@ module tlp_framer_dllp (
         end
       end
       count_bad_dllp <= |(dllp_valid & ~good);
+      count_bad_dllp_pair <= &(dllp_valid & ~good);
       count_dllp_overflow <= |(push & ~accept);
     end
   end
