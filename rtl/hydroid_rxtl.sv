@@ -107,6 +107,7 @@ module hydroid_rxtl #(
   logic [4*36-1:0] lane_word;
   logic [3:0]      lane_word_valid;
   logic [3:0]      lane_in_reset;
+  logic [3:0]      lane_idle;
   logic [3:0]      lane_overflow;
   logic [3:0]      lane_underflow;
   logic [3:0]      lane_decode_error;
@@ -125,6 +126,7 @@ module hydroid_rxtl #(
     .lane_word         (lane_word[0*36 +: 36]),
     .lane_word_valid   (lane_word_valid[0]),
     .lane_in_reset     (lane_in_reset[0]),
+    .lane_idle         (lane_idle[0]),
     .lane_overflow     (lane_overflow[0]),
     .lane_underflow    (lane_underflow[0]),
     .lane_decode_error (lane_decode_error[0])
@@ -144,6 +146,7 @@ module hydroid_rxtl #(
     .lane_word         (lane_word[1*36 +: 36]),
     .lane_word_valid   (lane_word_valid[1]),
     .lane_in_reset     (lane_in_reset[1]),
+    .lane_idle         (lane_idle[1]),
     .lane_overflow     (lane_overflow[1]),
     .lane_underflow    (lane_underflow[1]),
     .lane_decode_error (lane_decode_error[1])
@@ -163,6 +166,7 @@ module hydroid_rxtl #(
     .lane_word         (lane_word[2*36 +: 36]),
     .lane_word_valid   (lane_word_valid[2]),
     .lane_in_reset     (lane_in_reset[2]),
+    .lane_idle         (lane_idle[2]),
     .lane_overflow     (lane_overflow[2]),
     .lane_underflow    (lane_underflow[2]),
     .lane_decode_error (lane_decode_error[2])
@@ -182,6 +186,7 @@ module hydroid_rxtl #(
     .lane_word         (lane_word[3*36 +: 36]),
     .lane_word_valid   (lane_word_valid[3]),
     .lane_in_reset     (lane_in_reset[3]),
+    .lane_idle         (lane_idle[3]),
     .lane_overflow     (lane_overflow[3]),
     .lane_underflow    (lane_underflow[3]),
     .lane_decode_error (lane_decode_error[3])
@@ -199,6 +204,7 @@ module hydroid_rxtl #(
     .lane_word        (lane_word),
     .lane_word_valid  (lane_word_valid),
     .lane_in_reset    (lane_in_reset),
+    .lane_idle        (lane_idle),
     .frame_word       (frame_word),
     .frame_word_valid (frame_word_valid),
     .link_aligned     (link_aligned),

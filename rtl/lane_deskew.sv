@@ -3,12 +3,15 @@
 // after a TS1, TS2 or SKP ordered set carries a marker. Alignment is taken when every lane has started
 // its words at a marker, and from then on a word leaves every lane together whenever all lanes hold one.
 // A column whose markers disagree, or a queue that overruns, drops alignment and starts a new search.
+// An error symbol may have moved its lane against the others, so after one the search starts again at
+// the next ordered set's first COM, and electrical idle on every lane drops alignment.
 module lane_deskew (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [143:0] lane_word,
   input  logic [3:0]   lane_word_valid,
   input  logic [3:0]   lane_in_reset,
+  input  logic [3:0]   lane_idle,
   output logic [143:0] frame_word,
   output logic         frame_word_valid,
   output logic         link_aligned,
@@ -20,6 +23,7 @@ module lane_deskew (
   localparam logic [8:0] FTS = 9'h13c;
   localparam logic [8:0] IDL = 9'h17c;
   localparam logic [8:0] EIE = 9'h1fc;
+  localparam logic [8:0] ERROR_SYMBOL = 9'h100;
 
   typedef enum logic [1:0] {
     OS_NONE,
@@ -38,6 +42,8 @@ module lane_deskew (
   logic [3:0] marker_pending_next;
   logic [3:0] symbol_data [0:3];
   logic [3:0] symbol_marker [0:3];
+  logic [3:0] symbol_error;
+  logic [3:0] symbol_com;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -46,10 +52,24 @@ module lane_deskew (
       marker_pending_next[lane] = marker_pending[lane];
       symbol_data[lane] = '0;
       symbol_marker[lane] = '0;
+      symbol_error[lane] = 1'b0;
+      symbol_com[lane] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         logic [8:0] symbol;
         symbol = lane_word[36*lane + 9*j +: 9];
-        if (lane_word_valid[lane]) begin
+        if (lane_word_valid[lane] && symbol == ERROR_SYMBOL) begin
+          symbol_error[lane] = 1'b1;
+        end
+        if (lane_word_valid[lane] && symbol == COM) begin
+          symbol_com[lane] = 1'b1;
+        end
+        // A damaged SKP ordered set, or one whose kind is lost, ends at the error symbol and marks nothing
+        if (lane_word_valid[lane] && symbol == ERROR_SYMBOL &&
+            (os_state_next[lane] == OS_AFTER_COM || os_state_next[lane] == OS_SKP_RUN)) begin
+          os_state_next[lane] = OS_NONE;
+          symbol_data[lane][j] = 1'b1;
+          marker_pending_next[lane] = 1'b0;
+        end else if (lane_word_valid[lane]) begin
           case (os_state_next[lane])
             OS_NONE: begin
               if (symbol == COM) begin
@@ -100,7 +120,7 @@ module lane_deskew (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (!rst_n || lane_in_reset[lane]) begin
+      if (!rst_n || lane_in_reset[lane] || lane_idle[lane]) begin
         os_state[lane] <= OS_NONE;
         os_remaining[lane] <= '0;
         marker_pending[lane] <= 1'b0;
@@ -116,6 +136,7 @@ module lane_deskew (
   logic [143:0] parsed_word;
   logic [3:0]   parsed_data [0:3];
   logic [3:0]   parsed_marker [0:3];
+  logic         parsed_error;
 
   always_ff @(posedge clk) begin
     parsed_word <= lane_word;
@@ -131,6 +152,7 @@ module lane_deskew (
         parsed_marker[lane] <= symbol_marker[lane];
       end
     end
+    parsed_error <= rst_n && (|(symbol_error & ~lane_in_reset));
   end
 
   // Lane packers and word queues of {marker, symbol}
@@ -149,6 +171,7 @@ module lane_deskew (
   logic [2:0]  queue_count [0:3];
   logic [3:0]  armed;
   logic        aligned;
+  logic        resync;
 
   // Symbols kept this cycle, packed to the front
   // While the search runs, a lane keeps nothing until its first marker
@@ -227,16 +250,21 @@ module lane_deskew (
   end
 
   // Alignment
+  // After an error symbol the first COM of any lane clears the queues while that lane's word waits in
+  // the parse register, so the search takes the markers of the same ordered set.
   logic lose;
+  logic restart;
   logic clear;
 
   assign lose = aligned && (mismatch || (|overrun));
-  assign clear = lose || (|lane_in_reset) || (!aligned && (|overrun));
+  assign restart = aligned && resync && (|symbol_com);
+  assign clear = lose || restart || (|lane_in_reset) || (&lane_idle) || (!aligned && (|overrun));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       aligned <= 1'b0;
       armed <= '0;
+      resync <= 1'b0;
       queue_read <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         residue[lane] <= '0;
@@ -247,6 +275,7 @@ module lane_deskew (
     end else begin
       aligned <= aligned || (&armed_next);
       armed <= armed_next;
+      resync <= resync || (aligned && parsed_error);
       if (pop) begin
         queue_read <= (queue_read == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_read + 3'd1;
       end

@@ -17,6 +17,7 @@ module rx_lane (
   output logic [35:0] lane_word,
   output logic        lane_word_valid,
   output logic        lane_in_reset,
+  output logic        lane_idle,
   output logic        lane_overflow,
   output logic        lane_underflow,
   output logic        lane_decode_error
@@ -71,16 +72,18 @@ module rx_lane (
   );
 
   // PIPE input register
+  // Once the PHY has delivered a word, a word without valid outside electrical idle is written as
+  // four error symbols. The lane then keeps its symbol count, and the deskew stage sees the damage.
   logic [35:0] in_word;
   logic        in_error;
 
-  assign in_error = (pipe_status == 3'b100) || (pipe_status == 3'b111);
+  assign in_error = (pipe_status == 3'b100) || (pipe_status == 3'b111) || !pipe_valid;
 
   always_ff @(posedge rx_clk or negedge rx_arst_n) begin
     if (!rx_arst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= pipe_valid && !pipe_elecidle;
+      in_valid <= !pipe_elecidle && (pipe_valid || in_valid);
     end
   end
 
@@ -485,6 +488,15 @@ module rx_lane (
       overflow_edge <= overflow_toggle_seen ^ overflow_toggle_last;
       lane_overflow <= overflow_edge && !rd_restart && !wr_hold_seen;
       lane_underflow <= rd_underflow && receiving_seen;
+    end
+  end
+
+  // Electrical idle, once the buffer has run dry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_idle <= 1'b0;
+    end else begin
+      lane_idle <= !rd_primed && !receiving_seen;
     end
   end
 
