@@ -27,7 +27,7 @@ SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth core-area floorplan place place-def picture congestion check-floorplan
+.PHONY: synth core-area floorplan place place-def picture congestion check-floorplan check-floorplan-final
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -98,6 +98,11 @@ congestion: $(LAYOUT_RESULTS)/3_place.odb
 	sed -n '/Final congestion report/,/^Total/p' $(LAYOUT_DIR)/congestion.log
 	grep -E "GRT-9011|GRT-0115" $(LAYOUT_DIR)/congestion.log
 
-# Floorplan and scan targets held against the placed design
+# Floorplan and scan targets held against the placed design, and again against the ECO layout, whose
+# utilization may not pass 62.0%
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< FLOW_DIR=$(FLOW_DIR) $(VIEWER) -exit -no_init $(FLOW_DIR)/check_floorplan.tcl
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< FLOW_DIR=$(FLOW_DIR) CHECK_STAGE=placed $(VIEWER) -exit -no_init $(FLOW_DIR)/check_floorplan.tcl
+
+check-floorplan-final:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(dir $(LAYOUT_RESULTS))eco/6_final.def FLOW_DIR=$(FLOW_DIR) CHECK_STAGE=final \
+	  $(VIEWER) -exit -no_init $(FLOW_DIR)/check_floorplan.tcl
