@@ -14,8 +14,8 @@ include formal/proofs.mk
   views-check parasitics-compare area-table
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
-# and the ECO stage, then the mutants
-ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check mutants
+# and the ECO stage, the floorplan check on the ECO layout, then the mutants
+ci: bench place-def place-timing congestion check-floorplan early equiv-place route-check check-floorplan-final mutants
 
 # Bench, coverage and design checks of the sign-off command
 bench:

@@ -33,9 +33,10 @@ set aspect [expr {$width / $height}]
 result [expr {abs($aspect - 1.5) <= 0.015}] [format "core %.1f x %.1f um, aspect %.3f (1.5)" $width $height $aspect]
 
 # Utilization
-# Cells and macros over the core: 62%, within -8 and +4 points. The placed design lies below the
-# target by the clock tree and the timing repairs still to come, and the upper bound keeps room
-# for them.
+# Cells, taps and macros over the core: 62%. The placed design (CHECK_STAGE placed) lies below the
+# target by the clock tree and the timing repairs still to come, so it may stand within -8 and +4
+# points. The final layout after the ECO (CHECK_STAGE final) may fill at most 62.0%.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -52,7 +53,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-result [expr {$utilization >= 54.0 && $utilization <= 66.0}] [format "utilization %.1f%% (62%%, -8 to +4)" $utilization]
+if {$stage eq "final"} {
+  result [expr {$utilization <= 62.0}] [format "utilization %.2f%% after the ECO (62.0%% at most)" $utilization]
+} else {
+  result [expr {$utilization >= 54.0 && $utilization <= 66.0}] [format "utilization %.1f%% (62%%, -8 to +4)" $utilization]
+}
 
 # Macros: count, kind, orientation and facing pairs
 # Each pair faces its channel: the upper macro in R0 (pins down), the lower one mirrored (MX, pins up).
@@ -338,17 +343,20 @@ set signal_layers [dict keys [dict get $layers SIGNAL]]
 set supply_layers [lsort -unique [concat [dict keys [dict get $layers POWER]] [dict keys [dict get $layers GROUND]]]]
 result [expr {[lsearch -not -inline -all -regexp $signal_layers {^Metal[1-5]$}] eq ""}] "signal pins on $signal_layers"
 result [expr {$supply_layers eq "TopMetal1"}] "supply pins on $supply_layers"
+# Signal wires are read from the DEF's NETS section, since a routed net's wire holds no shape list.
 set high_wires 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 6} {
-        incr high_wires
-      }
-    }
+set def_file [open $::env(DEF_FILE)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS \d+} $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    incr high_wires [regexp -all {\mTopMetal[12]\M} $line]
   }
 }
+close $def_file
 set grid_layers {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -366,17 +374,28 @@ result [expr {![dict exists $grid_layers TopMetal2] && [dict exists $grid_layers
 # Scan chains
 # Each of the 13 chains runs from scan_in through port buffers to a first flop, from Q to SCD through
 # flops of one clock, and from its last flop to scan_out. No chain ends on a synchronizer's first stage.
-# Buffers and delay cells pass a chain through unchanged.
+# Buffers and delay cells pass a chain through unchanged, and so do pairs of inverters, which timing
+# repair may string on a shift path after the tree; a hop through an odd number of them is a miss.
 proc transparent {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
 }
 
-# Scan inputs reached from a net through buffers
+proc inverting {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+proc cell_output {inst} {
+  return [[$inst findITerm [expr {[inverting $inst] ? "Y" : "X"}]] getNet]
+}
+
+# Scan inputs reached from a net through buffers and inverters; an input reached through an odd
+# number of inverters is listed as inverted
 proc scan_inputs {net} {
+  upvar inverted_hops inverted_hops
   set found {}
-  set nets [list $net]
+  set nets [list $net 0]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets net parity]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -384,15 +403,16 @@ proc scan_inputs {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
+        incr inverted_hops $parity
       } elseif {[transparent $inst]} {
-        lappend nets [[$inst findITerm X] getNet]
+        lappend nets [cell_output $inst] [expr {$parity ^ [inverting $inst]}]
       }
     }
   }
   return $found
 }
 
-# The cell that drives a net, behind any buffers
+# The cell that drives a net, behind any buffers and inverters
 proc driving_cell {net} {
   while 1 {
     set cell ""
@@ -438,6 +458,7 @@ foreach cell $cells {
   }
 }
 set chained 0
+set inverted_hops 0
 for {set chain 0} {$chain < 13} {incr chain} {
   set next [scan_inputs [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   set length 0
@@ -480,6 +501,7 @@ for {set chain 0} {$chain < 13} {incr chain} {
   result [expr {$length > 0 && $clock_ok && $end_ok && $reaches && !$forks}] $text
 }
 result [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in the 13 chains"
+result [expr {$inverted_hops == 0}] "no scan hop through an odd number of inverters ($inverted_hops)"
 
 # Supplies
 # Every supply pin of every instance, macros included, is on a supply net.

@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree, repair and the rebuilt buffers add about a fifth to the cell area.
-set growth 1.20
+# Tree, repair and the rebuilt buffers add about a sixth to the cell area: release 1.1's layout
+# carried 2.528 mm2 of cells after the ECO for 2.168 mm2 counted here.
+set growth 1.17
 set utilization 0.62
 set aspect 1.5
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
@@ -60,14 +61,12 @@ puts [format "Outline of this netlist at 62%%: core %.2f x %.2f um" $width $heig
 
 # Frozen outline
 # The outline was fixed at RTL freeze (62% of the frozen netlist), and the die area goal holds it, so
-# the core is no longer sized from the netlist. The fixes after the freeze (the non-posted credit check
-# and the deeper beat and deskew queues) fill it to about 63.0% after tree and repair. It stops here
-# past 63.5%, a point and a half over the target.
+# the core is no longer sized from the netlist. It stops here past 63.0%, a point over the target.
 set width 3192.48
 set height 2128.14
 set expected [expr {100.0 * ($cell_area * $growth + $macro_area) / ($width * $height)}]
-if {$expected > 63.5} {
-  puts [format "Error: the netlist fills the frozen core to %.2f%% after tree and repair, past 63.5%%" $expected]
+if {$expected > 63.0} {
+  puts [format "Error: the netlist fills the frozen core to %.2f%% after tree and repair, past 63.0%%" $expected]
   exit 1
 }
 set die_x [expr {$width + 2 * $margin_x}]
