@@ -16,6 +16,8 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GRT_ADJUST_METAL2 ?= 0.2
 export GRT_ADJUST_METAL3 ?= 0.2
+# Setup slack in ns that the area recovery after the global-route repair leaves at every end
+export RECOVER_SETUP_MARGIN ?= 0.5
 
 # Detailed route
 # Fillers go in first. Antennas left after global routing are then cured by the router with

@@ -25,11 +25,17 @@ source $::env(DESIGN_FLOW_DIR)/parasitics_global_route.tcl
 # pushed out of the exclusive fences. Hold buffers for the SRAM data pins then landed up to 200 um
 # away, across the macros, and the routed slew at those pins reached 2 ns. Each repair is therefore
 # followed by the fence assignment of the placement and tree steps.
+# The setup repair here sizes cells up for the global routes, and the slack beyond RECOVER_SETUP_MARGIN
+# ns is then given back for area, with hold repaired once more behind it. The ECO stage repairs setup
+# again on extracted wires.
 foreach step {repair_design_helper repair_timing_helper} {
   if {[info procs ::$step] ne "" && [info procs ::flow_$step] eq ""} {
     rename ::$step ::flow_$step
     set extra [expr {$step eq "repair_timing_helper" && [info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+    set recover [expr {$step eq "repair_timing_helper" ? "repair_timing -recover_power 100 -setup_margin \$::env(RECOVER_SETUP_MARGIN)
+      repair_timing -hold -hold_margin \$::env(HOLD_SLACK_MARGIN) $extra" : ""}]
     proc ::$step {args} "::flow_$step {*}\$args $extra
+      $recover
       source \$::env(DESIGN_FLOW_DIR)/fence_buffers.tcl"
   }
 }

@@ -5,7 +5,7 @@
 # another, the leaves in a serpentine over the die.
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
-set chain_path $::env(RESULTS_DIR)/scan_chains.txt
+set chain_path $::env(RESULTS_DIR)/scan_chains_placed.txt
 
 proc flop_named {block name} {
   set inst [$block findInst $name]
@@ -54,7 +54,8 @@ if {[llength $chains] != 13} {
   error "Scan order: [llength $chains] chains in $chain_path, 13 expected"
 }
 
-set out [open $chain_path.new w]
+set ordered_path $::env(RESULTS_DIR)/scan_chains.txt
+set out [open $ordered_path.new w]
 set hops_before 0
 set hops_after 0
 set removed 0
@@ -173,5 +174,5 @@ foreach line $chains {
   puts $out "$chain $clock [join [lmap inst $new_order { string map {\\ {}} [$inst getName] }]]"
 }
 close $out
-file rename -force $chain_path.new $chain_path
+file rename -force $ordered_path.new $ordered_path
 puts "Scan order: hops between clock leaves $hops_before before, $hops_after after; $removed repair buffers removed"

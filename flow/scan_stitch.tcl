@@ -62,7 +62,8 @@ proc serpentine {units band_height} {
 }
 
 # The chain file lists each chain's flops from scan input to scan output, for the scan shift check.
-set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+# The tree step reorders the chains from scan_chains_placed.txt, so that it can run again.
+set chain_file [open $::env(RESULTS_DIR)/scan_chains_placed.txt w]
 set stitched 0
 dict for {clock numbers} $chains {
   # Flops of this clock, grouped into units of followers

@@ -4,8 +4,9 @@
 # reset. After global placement the pins whose ties stand in one fence are taken in squares of 40 um,
 # and up to eight of them (the kit's fanout limit) share one cell at their centre. Squares of 80 um
 # gave design repair wires that it split again, and runs of eight along a serpentine, each within
-# 40 um of its first pin, left a fifth more cells. Ties that drive a port are left alone, and so are
-# the SRAMs' test pins: shared, design repair gave each of them its own tie again.
+# 40 um of its first pin, left a fifth more cells. Ties that drive a port are left alone. An SRAM's
+# tied pins are placed by their own shapes on its edge, not by the macro's centre, and their shared
+# ties are kept from design repair, which else gives every macro pin a tie of its own again.
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
 set square [expr {40.0 * $um}]
@@ -22,22 +23,17 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     if {$net eq "NULL" || [$net getBTermCount]} {
       continue
     }
-    set macro 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro 1
-      }
-    }
-    if {$macro} {
-      continue
-    }
     lappend ties $inst
     set group [$inst getGroup]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set box [[$iterm getInst] getBBox]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+      } else {
+        set box [[$iterm getInst] getBBox]
+      }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set key [list [expr {$group eq "NULL" ? "" : [$group getName]}] [expr {int($x / $square)}] [expr {int($y / $square)}]]
@@ -57,6 +53,7 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   }
 
   set count 0
+  set kept 0
   dict for {key loads} $buckets {
     set group [lindex $key 0]
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
@@ -73,12 +70,22 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       }
       set net [odb::dbNet_create $block ${name}_net]
       [$inst findITerm $pin] connect $net
+      set macro_loads 0
       foreach load $run {
-        [lindex $load 2] connect $net
+        set iterm [lindex $load 2]
+        $iterm connect $net
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          incr macro_loads
+        }
+      }
+      if {$macro_loads} {
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr kept
       }
       incr count
     }
   }
-  puts "Tie cells $master: $before before, $count shared"
+  puts "Tie cells $master: $before before, $count shared, $kept of them at SRAM pins"
 }
 global_connect
