@@ -88,7 +88,8 @@ the pins.
      - K flag of each symbol.
    * - ``pipe_rxN_valid``
      - 1
-     - Symbols are present this cycle.
+     - Symbols are present this cycle. Once the lane has taken a word since its last electrical idle, a
+       cycle without valid stands for four lost symbols, which the lane takes as error symbols.
    * - ``pipe_rxN_status``
      - 3
      - PIPE RxStatus. 3'b100 (decode error) and 3'b111 (disparity error) mark every symbol of the word bad.
@@ -171,6 +172,26 @@ TS1, TS2 and SKP ordered sets, and absorbs up to 8 ns of lane-to-lane skew. A SK
 from a SKP ordered set that carries at least two, as every PCIe transmitter sends three. Ordered sets never
 reach the framer. A lane whose elastic buffer overflows or underflows counts the event. Sustained traffic
 with lanes 600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol times never does.
+
+The lanes are aligned once each of them has started its data at the first data symbol after one TS1, TS2
+or SKP ordered set, and ``STATUS[4]`` then reads 1. Alignment is lost in the following cases, each given
+with the ordered set on which the lanes align again:
+
+- a lane restart (``rx_rst_nN``), the next TS1, TS2 or SKP ordered set;
+- electrical idle on every lane, once every lane's elastic buffer has run dry, so that ``STATUS[4]`` reads
+  0 through the idle and the training sets, or the SKP ordered set after the FTSs of an L0s exit, align
+  the lanes again;
+- an error symbol on any lane while the lanes are aligned (a word with decode or disparity status, or a
+  word without valid), which may have moved its lane against the others. The next COM on any lane empties
+  the deskew queues and starts the search, so the lanes align on the first ordered set that every lane
+  receives whole after the error symbol;
+- deskew queue heads whose markers disagree, or a deskew queue that overruns, while the lanes are aligned.
+  A disagreement is seen only once the markers reach the queue heads, so the lanes align on the ordered
+  set after that one.
+
+The TLPs after the ordered set that aligns the lanes are taken. Symbols still in the deskew queues when
+alignment is lost are dropped, so a packet in progress, or one that ended shortly before the ordered set,
+is lost and replayed by the link partner.
 
 The framer checks each TLP's LCRC and sequence number and reports it on ``dll_seq_*``. The expected
 sequence number starts at 0 after a core reset. A TLP is
@@ -510,7 +531,8 @@ Event counters, by k: 0 bad LCRC, 1 duplicate, 2 out of sequence, 3 nullified, 4
 6 framing error, 7 bad DLLP CRC, 8 DLLP queue overflow, 9 no window (an MRd or MWr that hits no enabled
 window or whose window lacks the right it needs), 10 region overrun, 11 mailbox large, 12 mailbox full,
 13 Unsupported Request, 14 write queue overflow, 15 non-posted overrun, 16 to 19 lane 0 to 3 overflow,
-20 to 23 lane underflow, 24 to 27 lane decode error, 28 deskew error.
+20 to 23 lane underflow, 24 to 27 lane decode error (one for every four error symbols), 28 deskew error
+(deskew queue heads whose markers disagree, or a deskew queue overrun, while the lanes are aligned).
 
 Where requests meet
 -------------------

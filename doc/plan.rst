@@ -75,7 +75,11 @@ buffer never more than two words off half. Overflow and underflow are counted, n
 
 The deskew stage removes ordered sets symbol by symbol, aligns the four lanes on the COM of TS1, TS2 and SKP
 ordered sets, absorbs up to 8 ns (one word) of lane skew plus the buffers' slips, and hands 16 symbols a
-cycle to the framer.
+cycle to the framer. A lane's word that arrives without valid enters its buffer as four error symbols, so
+a damaged or lost word never changes the lane's symbol count. After an error symbol the deskew stage
+empties its queues at the next COM on any lane and searches again, so the lanes align on the first whole
+ordered set after the damage. Electrical idle on every lane drops the alignment once the buffers have run
+dry, and the training sets or the SKP ordered set of an L0s exit align the lanes again.
 
 Each lane's deskew queue holds six words and up to three symbols of residue, 27 symbols in all. The
 deepest need comes after a lane restart at -600 ppm. The running lanes then sit near the low end of their
