@@ -11,7 +11,7 @@ include tools/views.mk
 include formal/proofs.mk
 
 .PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density \
-  views-check parasitics-compare area-table
+  views-check parasitics-compare area-table gate-runs
 
 # The test command of CI: function checks and coverage, then the flow at full size through detailed routing
 # and the ECO stage, the floorplan check on the ECO layout, then the mutants
@@ -97,6 +97,16 @@ own-checks:
 	python3 scripts/spef_connect.py $(ECO_LAYOUT)/typ_after.spef
 	tools/xcheck.sh
 	scripts/scan_shift/run.sh $(ECO_LAYOUT)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt
+
+# Runs of the extra bench on the synthesized netlist and on the ECO layout's netlist, which the sign-off
+# command's gate-level check leaves out. Both netlists are run before the target fails.
+GATE_DIR ?= build/gate_runs
+
+gate-runs:
+	status=0; \
+	GATE_DIR=$(GATE_DIR)/synth scripts/gate_runs/run.sh $(SYNTH_NETLIST) || status=1; \
+	GATE_DIR=$(GATE_DIR)/layout scripts/gate_runs/run.sh $(ECO_LAYOUT)/6_final.v || status=1; \
+	exit $$status
 
 # The flow's extraction of the ECO layout against sign-off's, at each corner, in total capacitance and
 # resistance over all nets and over the clock nets. Run 21 found at most 2.7% between them.
