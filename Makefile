@@ -10,6 +10,9 @@ include tools/equiv.mk
 include tools/views.mk
 include formal/proofs.mk
 
+# The layout scripts of scripts/ find the platform through the environment
+export FLOW_HOME
+
 .PHONY: ci bench mutants early place-timing equiv-place route-check doc-picture model signoff own-checks clean-model density \
   views-check parasitics-compare area-table gate-runs
 
