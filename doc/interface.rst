@@ -185,9 +185,10 @@ with the ordered set on which the lanes align again:
   word without valid), which may have moved its lane against the others. The next COM on any lane empties
   the deskew queues and starts the search, so the lanes align on the first ordered set that every lane
   receives whole after the error symbol;
-- deskew queue heads whose markers disagree, or a deskew queue that overruns, while the lanes are aligned.
-  A disagreement is seen only once the markers reach the queue heads, so the lanes align on the ordered
-  set after that one.
+- deskew queue heads whose markers disagree, or a deskew queue that overruns, while the lanes are aligned
+  (counter 28). A disagreement is seen only once the markers reach the queue heads, so the lanes align on
+  the ordered set after that one. A SKP ordered set that an error symbol damaged on some lanes carries no
+  marker there, so its markers disagree, and it counts once. Damaged on every lane, it counts none.
 
 The TLPs after the ordered set that aligns the lanes are taken. Symbols still in the deskew queues when
 alignment is lost are dropped, so a packet in progress, or one that ended shortly before the ordered set,

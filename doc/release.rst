@@ -6,6 +6,25 @@ Each release of hydroid_rxtl is the signed-off block as the chip team receives i
 repository. Release 1.1 is the current one. Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and
 30 did byte for byte from later commits of its line.
 
+Candidate for release 1.2 (not released)
+----------------------------------------
+
+The RTL of commit 0d384f6 repairs the deskew stage's realignment after a damaged or lost word, electrical
+idle and L0s exit, and counts both bad DLLPs of one word in counter 7 (``doc/interface.rst``, Receive path
+and Register ring). Its layout, run 34 (``runs/034_deskew_repairs_0d384f6.rst``), passed ``make signoff``
+with ``SIGNOFF PASS hydroid_rxtl: 29 passed`` and the new utilization goal (61.90% against 62.0%), and
+renewed ``runs/signoff.csv``. It is not released, because two of the project's own checks fail on it:
+
+- the Gray bus report at slow, lane 0's read pointer with 1.189 ns of arrival spread against 1.0 ns;
+- the views check, the AXI readies' late clock-to-output in the slow and typical models up to 13 ps
+  optimistic against a bound of 10 ps.
+
+Against release 1.1 the layout fills 61.90% of the core (61.97%), meets setup by +0.070 ns (+0.220 ns) and
+hold by +0.078 ns (+0.055 ns), and draws 135.6 mW (134.5 mW). The flow changes that brought the new RTL
+under the goal are the shared ties at the SRAMs' tied pins and the area recovery after the global-route
+repair (commit 96c4664). Until a layout passes every check, the chip team keeps release 1.1, whose RTL
+lacks both repairs.
+
 Release 1.1
 -----------
 

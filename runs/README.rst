@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 33 (runs 13 to 30 wrote earlier layouts'); the sign-off command
+otherwise. ``signoff.csv`` holds the main figures of run 34 (runs 13 to 33 wrote earlier layouts'); the sign-off command
 wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -352,3 +352,14 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,528,283 (cells)
      - ``033_whole_signoff_96b81e2.rst``
+   * - 34
+     - 0d384f6
+     - trials of the area recovery for the deskew and counter repairs; whole sign-off of the ECO layout,
+       SIGNOFF PASS, ``runs/signoff.csv`` renewed; Gray bus report and views check fail
+     - +0.070
+     - 0.00
+     - +0.078 fast (func)
+     - 2 (last global route)
+     - 0 (router and kit deck)
+     - 2,523,600 (cells)
+     - ``034_deskew_repairs_0d384f6.rst``
