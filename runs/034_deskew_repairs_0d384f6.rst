@@ -197,6 +197,12 @@ read pointer: bit 1's flop (``u_lane0.rd_ptr_gray[1]``, ``sg13g2_sdfrbpq_2``) dr
 extraction of trial 5, read in laypnr). The same report on the flow's extraction fails trial 3 (1.161 ns of
 spread, no area recovery) and passes trial 1 (0.371 ns, release 1.1's flow), so the placement that the
 shared SRAM ties brought and not the recovery drew that net. The fast corner passes (0.343 ns).
+The net's three loads (laypnr's report_net on run 34's ECO layout) are two inverters beside the flop, the
+synchronizer branch and the read side's logic, and the scan input of ``u_builder.out_data[3]`` at
+x = 2,556 um: the scan reorder after the tree made the flop's next hop in chain order a flop of another
+clock leaf 2.3 mm away, and that wire carries 355 fF of the 376. A buffer on the scan hop, or a reorder
+that keeps the lanes' ``core_clk`` flops off long hops, would take the wire off the Gray bit; neither was
+tried.
 
 ``make views`` in the same build folder ended ``VIEWS CHECK FAIL: 2 items failed: liberty/slow/AXI
 liberty/typ/AXI``: the late clock-to-output of ``axi_arready``, ``axi_awready`` and ``axi_wready`` in the
