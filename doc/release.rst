@@ -13,7 +13,7 @@ The RTL of commit 0d384f6 repairs the deskew stage's realignment after a damaged
 idle and L0s exit, and counts both bad DLLPs of one word in counter 7 (``doc/interface.rst``, Receive path
 and Register ring). Its layout, run 34 (``runs/034_deskew_repairs_0d384f6.rst``), passed ``make signoff``
 with ``SIGNOFF PASS hydroid_rxtl: 29 passed`` and the new utilization goal (61.90% against 62.0%), and
-renewed ``runs/signoff.csv``. It is not released, because two of the project's own checks fail on it:
+renewed ``runs/signoff.csv``. The release bars on the same layout passed too (30 passed, record 18 of 18). It is not released, because two of the project's own checks fail on it:
 
 - the Gray bus report at slow, lane 0's read pointer with 1.189 ns of arrival spread against 1.0 ns;
 - the views check, the AXI readies' late clock-to-output in the slow and typical models up to 13 ps

@@ -210,7 +210,10 @@ models is 11 to 13 ps optimistic (netlist 2.534 ns, model 2.547 ns for ``axi_arr
 check allows 10 ps. Every other item passed, the netlist equivalence and the SDC reads among them. The same
 command on trial 1's layout passed every item.
 
-``make gate-runs`` on run 34's synthesized and ECO netlists: 20 of 20 runs passed on each.
+``make gate-runs`` on run 34's synthesized and ECO netlists: 20 of 20 runs passed on each. The release bars
+(``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release`` in run 34's clone and build
+folder, with the renewed ``runs/signoff.csv``, 44 min) ended ``SIGNOFF PASS hydroid_rxtl: 30 passed``, the
+record check comparing 18 of 18 figures. They judge the design's own bench alone, not the extra bench.
 ``make parasitics-compare``: the flow's extraction against sign-off's, 1.008 of the capacitance and 0.996
 of the resistance over all nets, 1.027 and 0.997 over the clock nets, at every corner. The kit's density
 deck on trial 5's GDS (DEF byte for byte run 34's): Activ 31.9%, GatPoly 19.6%, Metal1 to Metal5 28.8%,
@@ -221,5 +224,3 @@ Not done
 
 - Run 34's layout is not released: its Gray bus spread and views check fail. No layout was made that
   mends them while keeping the utilization goal.
-- The release bars (``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release`` in run 34's
-  build folder) were still running when this record was written.
