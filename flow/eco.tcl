@@ -192,6 +192,42 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Clock slew: $sized buffers sized up"
 
+# Scan hops off the Gray pointers
+# The scan reorder can make a Gray pointer flop's next scan flop one of a distant clock leaf, and that
+# wire then loads the pointer bit itself: in run 34 bit 1 of lane 0's read pointer drove 2.3 mm of scan
+# wire and arrived 1.2 ns after the other bits. A buffer beside the flop, in its fence, takes over every
+# scan input that lies over 50 um away.
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set scan_buffers 0
+foreach flop [get_cells -regexp {u_lane[0-3]\.(rd|wr)_ptr_gray\[[0-4]\].*}] {
+  set flop_inst [$block findInst [get_full_name $flop]]
+  lassign [$flop_inst getLocation] x y
+  set q [get_pins -of_objects $flop -filter "direction == output"]
+  set far {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $q] -filter "direction == input"] {
+    if {![string match */SCD [get_full_name $load]]} {
+      continue
+    }
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > 50.0 * $um} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $far -location [list [expr {$x / $um}] [expr {$y / $um}]] \
+    -buffer_name gray_scan_hop$scan_buffers -net_name gray_scan_hop${scan_buffers}_net]
+  set group [$flop_inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst [$block findInst [get_full_name $buffer]]
+  }
+  puts "Gray scan hop: [get_full_name $flop] hands [llength $far] far scan input(s) to [get_full_name $buffer]"
+  incr scan_buffers
+}
+puts "Gray scan hops: $scan_buffers buffers"
+
 # Repair
 # Slew and capacitance first, with a margin because sign-off reads its own extraction: the first
 # whole sign-off run found the SRAM mask pins of bank 0 at 0.67 ns against 0.595 and two long nets

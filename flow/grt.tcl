@@ -28,11 +28,34 @@ source $::env(DESIGN_FLOW_DIR)/parasitics_global_route.tcl
 # The setup repair here sizes cells up for the global routes, and the slack beyond RECOVER_SETUP_MARGIN
 # ns is then given back for area, with hold repaired once more behind it. The ECO stage repairs setup
 # again on extracted wires.
+# The cells on the ports' nets keep their size, since a port buffer sized down left an output at 311 fF on
+# one draw and put the AXI readies' clock-to-output models 13 ps off the netlist (run 34).
+proc ::recover_area {} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
+    }
+  }
+  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+}
+
 foreach step {repair_design_helper repair_timing_helper} {
   if {[info procs ::$step] ne "" && [info procs ::flow_$step] eq ""} {
     rename ::$step ::flow_$step
     set extra [expr {$step eq "repair_timing_helper" && [info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
-    set recover [expr {$step eq "repair_timing_helper" ? "repair_timing -recover_power 100 -setup_margin \$::env(RECOVER_SETUP_MARGIN)
+    set recover [expr {$step eq "repair_timing_helper" ? "::recover_area
       repair_timing -hold -hold_margin \$::env(HOLD_SLACK_MARGIN) $extra" : ""}]
     proc ::$step {args} "::flow_$step {*}\$args $extra
       $recover
