@@ -363,3 +363,14 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,523,600 (cells)
      - ``034_deskew_repairs_0d384f6.rst``
+   * - 35
+     - 24ffb27
+     - whole sign-off, spoiled by a full disk (five checks ended in SIGNOFF ERROR); scratch run of the same
+       layout: Gray bus report pass, views check fails by 1 ps
+     - +0.229 (scratch, ``--only slack``)
+     - 0.00
+     - +0.082 fast (func, scratch)
+     - not read
+     - 0 (router)
+     - not read
+     - ``035_whole_signoff_24ffb27_spoiled.rst``
