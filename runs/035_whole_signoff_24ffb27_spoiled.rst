@@ -38,6 +38,10 @@ On a copy of run 34's build folder, the tree, routing and ECO steps of 24ffb27 g
   +0.082 ns;
 - Gray bus report on the flow's extraction: pass at slow and fast, lane 0's read pointer 0.690 ns of delay
   and 0.237 ns of spread (1.652 and 1.199 ns in run 34's layout, on the same extraction);
+- ``make own-checks`` on the parasitics that sign-off's ``--only slack,electrical`` run extracted: ``CLOCK
+  REPORT PASS`` (``core_clk`` 2.804 ns and 0.513 ns at slow), ``GRAY BUS REPORT PASS`` (lane 0's read pointer
+  0.652 ns and 0.201 ns, the worst bus lane 1's read pointer at 1.014 ns and 0.614 ns), ``SPEF CONNECT
+  PASS``, ``XCHECK PASS`` and ``SCAN PASS: 13 chains``;
 - ``make gate-runs``: 20 of 20 runs passed on the synthesized and on the ECO netlist;
 - ``make views``: ``VIEWS CHECK FAIL`` on the AXI items at slow and typical, ``axi_arready`` 11 ps and
   ``axi_wready`` 10 ps optimistic against the check's 10 ps (13 ps in run 34). ``axi_arready``'s port
