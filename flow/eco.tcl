@@ -228,6 +228,84 @@ foreach flop [get_cells -regexp {u_lane[0-3]\.(rd|wr)_ptr_gray\[[0-4]\].*}] {
 }
 puts "Gray scan hops: $scan_buffers buffers"
 
+# Far loads of the reset ports
+# Each reset port reaches its synchronizer and the synchronizer's scan bypass muxes through a tree
+# of repair buffers and inverters. In run 34's flow the core reset's last inverter drove 1.9 mm of
+# wire to the bypass muxes, which read 0.96 ns of slew at slow. The timer carries the worst input
+# slew of a mux to its output, whatever its select, so the functional paths behind the core reset's
+# bypass mux (the AXI readies among them) read 11 ps slower in the flat netlist than in the block's
+# timing model, over the views check's 10 ps bound. A load of such a tree that reads over 0.3 ns of
+# slew here, over 200 um from its driver, is handed to a buffer beside it, shared by the far loads
+# of the same net that lie within 50 um of one another.
+proc reset_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[reset_tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set reset_buffers 0
+foreach port {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 ring_rst_n} {
+  foreach net [reset_tree_nets [[$block findBTerm $port] getNet]] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] load_x load_y
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {abs($load_x - $x) + abs($load_y - $y) > 200.0 * $um && [get_property $pin slew_max_rise] > 0.3} {
+        lappend far [list $pin $load_x $load_y $inst]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y first_inst
+      set group_pins {}
+      set rest {}
+      foreach load $far {
+        lassign $load pin load_x load_y
+        if {abs($load_x - $first_x) + abs($load_y - $first_y) <= 50.0 * $um} {
+          lappend group_pins $pin
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group_pins \
+        -location [list [expr {$first_x / $um}] [expr {$first_y / $um}]] \
+        -buffer_name reset_far$reset_buffers -net_name reset_far${reset_buffers}_net]
+      set group [$first_inst getGroup]
+      if {$group ne "NULL"} {
+        $group addInst [$block findInst [get_full_name $buffer]]
+      }
+      puts "Reset far loads: [$net getName] of $port hands [llength $group_pins] load(s) to [get_full_name $buffer]"
+      incr reset_buffers
+    }
+  }
+}
+puts "Reset far loads: $reset_buffers buffers"
+
 # Repair
 # Slew and capacitance first, with a margin because sign-off reads its own extraction: the first
 # whole sign-off run found the SRAM mask pins of bank 0 at 0.67 ns against 0.595 and two long nets
