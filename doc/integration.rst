@@ -3,8 +3,8 @@ Integration notes
 
 hydroid_rxtl is delivered as a hardened block for the bridge's top level. ``make views`` writes its views
 from the signed-off ECO layout into ``build/hydroid_rxtl/views/`` and ends with the views check described
-below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 33's
-layout (commit 96b81e2, release 1.1) and from the views that ``make views`` built from it in the same build
+below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 36's
+layout (commit 5152110, release 1.2) and from the views that ``make views`` built from it in the same build
 folder. The ports, pins and supply straps are those of release 1.0.
 
 .. list-table::
@@ -73,7 +73,7 @@ Clocks
 Every clock enters at its own pin and has its own tree inside the block. The chip drives each pin and
 balances its tree against the block's insertion delay. The table gives the latency from the pin to the
 clock pins of the block's registers and SRAMs: the earliest, the mean over all sinks of their early and
-late arrivals, and the latest (run 33, from the sink arrivals that the project's clock report writes on
+late arrivals, and the latest (run 36, from the sink arrivals that the project's clock report writes on
 sign-off's parasitics).
 
 .. list-table::
@@ -86,34 +86,34 @@ sign-off's parasitics).
      - Skew at slow, limit
    * - ``core_clk``
      - south, x 14.9
-     - 1.963, 2.236, 2.663
-     - 0.882, 1.039, 1.306
-     - 0.454, 0.6
+     - 2.040, 2.362, 2.804
+     - 0.922, 1.074, 1.337
+     - 0.513, 0.6
    * - ``rx_clk0``
      - west, y 1466.2
-     - 1.115, 1.231, 1.354
-     - 0.452, 0.514, 0.574
-     - 0.077, 0.5
+     - 1.389, 1.551, 1.731
+     - 0.560, 0.643, 0.732
+     - 0.158, 0.5
    * - ``rx_clk1``
      - west, y 1205.8
-     - 1.293, 1.447, 1.625
-     - 0.519, 0.593, 0.676
-     - 0.156, 0.5
+     - 1.554, 1.704, 1.853
+     - 0.611, 0.686, 0.755
+     - 0.098, 0.5
    * - ``rx_clk2``
      - west, y 945.0
-     - 1.297, 1.542, 1.785
-     - 0.525, 0.640, 0.763
-     - 0.312, 0.5
+     - 1.458, 1.664, 1.880
+     - 0.601, 0.688, 0.788
+     - 0.222, 0.5
    * - ``rx_clk3``
      - west, y 684.6
-     - 1.322, 1.494, 1.744
-     - 0.545, 0.620, 0.717
-     - 0.239, 0.5
+     - 1.151, 1.306, 1.542
+     - 0.459, 0.536, 0.634
+     - 0.232, 0.5
    * - ``ring_clk``
      - south, x 42.7
-     - 1.079, 1.163, 1.264
-     - 0.493, 0.539, 0.599
-     - 0.050, none
+     - 1.149, 1.227, 1.321
+     - 0.501, 0.545, 0.586
+     - 0.025, none
 
 The specification limits the insertion delay to 3.0 ns for ``core_clk`` and 2.7 ns for each ``rx_clkN``.
 The Liberty models carry these latencies inside their arcs, so the chip sets no latency on the block's
@@ -144,7 +144,7 @@ Each reset is active low, asserted asynchronously and released through its own s
 The constraints bound each reset port into its synchronizer by a maximum delay of 6.0 ns, with no hold
 check. The Liberty models leave that bound out and time the reset pins against their clocks like any
 input, so the chip times them more tightly than the block needs. Timed that way, the models agree with the
-block's netlist within 1 ps on every reset port (run 33).
+block's netlist within 1.6 ps on every reset port (run 36).
 
 Port budgets
 ------------
@@ -199,7 +199,7 @@ no chain and are disabled in shift, and no BIST pin reaches a port.
      - Flops per chain
    * - 0 to 7
      - ``core_clk``
-     - 2,590 to 2,595 (2,593, 2,592, 2,593, 2,592, 2,593, 2,592, 2,595, 2,590)
+     - 2,592 to 2,594 (2,594, 2,593, 2,594, 2,593, 2,594, 2,593, 2,594, 2,592)
    * - 8 to 11
      - ``rx_clk0`` to ``rx_clk3``
      - 666
@@ -207,10 +207,10 @@ no chain and are disabled in shift, and no BIST pin reaches a port.
      - ``ring_clk``
      - 251
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,655 flops in all (run 33, matched flop for flop by the
-project's scan shift). Each chain holds the flops that it held in release 1.0, but their order follows the
-clock tree's leaves, so a chip-level test program must take this release's chain file (``scan_chains.txt``,
-which the layout flow writes beside its results). In shift,
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,662 flops in all (run 36, matched flop for flop by the
+project's scan shift). Release 1.2's deskew and counter repairs added flops, and each chain's order follows
+the clock tree's leaves, so a chip-level test program must take this release's chain file
+(``scan_chains.txt``, which the layout flow writes beside its results). In shift,
 ``scan_mode`` and ``scan_en`` are 1, every reset port is held high (released), every clock runs at 25 MHz and
 every clock gate is open. ``scan_mode`` bypasses the reset synchronizers. In functional use ``scan_mode`` and
 ``scan_en`` must be 0, and ``scan_out`` is then 0.
@@ -225,11 +225,11 @@ The block's IR check placed one source at each crossing of a TopMetal2 strap eve
 which gives 590 VDD and 602 VSS feed points (``make power-sources``). The chip's TopMetal2 pitch must be
 150 um or less over the block for those figures to hold.
 
-Static IR drop inside the block is 0.235% on VDD and 0.185% on VSS (run 33, sign-off's IR check with ideal
+Static IR drop inside the block is 0.216% on VDD and 0.165% on VSS (run 36, sign-off's IR check with ideal
 supplies at those feed points). The block was signed off against the specification's 3% per rail. Because
 the drops of the levels add, we take 1% of the 3% as the block's share, which covers its measured drop
 with margin and leaves 2% for the chip's grid and supply down to the TopMetal2 crossings. Power at the
-workload is 134.5 mW at the typical corner (run 33).
+workload is 135.6 mW at the typical corner (run 36).
 
 Routing over the block
 ----------------------
@@ -242,8 +242,8 @@ Fill and density
 ----------------
 
 The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
-The kit's density deck, run on run 33's ECO layout (``make density`` on the same layout in another build
-folder, its DEF byte for byte run 33's, 19 min), measures the block alone as follows, so the minimums must
+The kit's density deck, run on run 36's ECO layout (``make density`` in run 36's build folder, 29 min),
+measures the block alone as follows, so the minimums must
 be met by the chip's fill, which covers the block too.
 
 .. list-table::
@@ -262,16 +262,16 @@ be met by the chip's fill, which covers the block too.
      - 28.8%
      - 35 to 60%
    * - Metal2
-     - 15.9%
+     - 15.8%
      - 35 to 60%
    * - Metal3
-     - 21.1%
+     - 21.2%
      - 35 to 60%
    * - Metal4
-     - 20.1%
+     - 20.0%
      - 35 to 60%
    * - Metal5
-     - 15.8%
+     - 15.7%
      - 35 to 60%
    * - TopMetal1
      - 13.1%
@@ -281,13 +281,14 @@ be met by the chip's fill, which covers the block too.
      - 25 to 70%
 
 The block's timing was signed off without fill, so the chip's fill adds coupling that the block's figures
-do not hold. The worst setup slack of +0.220 ns at slow (run 33) is the margin for it.
+do not hold. The worst setup slack of +0.141 ns at slow (run 36) is the margin for it.
 
 Views check
 -----------
 
 ``scripts/views_check.py`` runs at the end of ``make views`` and fails on any item below. ``make views`` in
-run 33's build folder built the views of its layout and the check passed on every item. It failed on a damaged
+run 36's build folder built the views of its layout and the check passed on every item. It failed on run
+34's layout, whose AXI readies' models were 11 to 13 ps optimistic (``runs/036_whole_signoff_5152110.rst``). It failed on a damaged
 Liberty model and on a damaged LEF of those views (run 28), and run 21 saw it fail on a damaged copy of each
 other kind of view (``scripts/README.rst``).
 
@@ -295,20 +296,20 @@ other kind of view (``scripts/README.rst``).
    :header-rows: 1
 
    * - Item
-     - Run 33
+     - Run 36
    * - LEF against the DEF
      - size equal to the die, 771 pins with the DEF's direction, layer and rectangles, obstructions on
        Metal1 to TopMetal1 over the whole die and none on TopMetal2
    * - Liberty against the netlist's port timing, each corner and interface
-     - never more than 4.7 ps optimistic (late clock-to-output of ``dll_credit_pd[4]`` at typical); the
-       hold of the handshake inputs pessimistic by up to 53.6 ps (``axi_bready`` at slow); the resets within
-       1 ps both ways
+     - never more than 4.3 ps optimistic (late clock-to-output of ``ring_out_data[2]`` at typical); the
+       hold of the handshake inputs pessimistic by up to 50.5 ps (``axi_bready`` at slow); the resets within
+       1.6 ps both ways
    * - netlist against the signed-off netlist
      - equivalent, register by register, with every input free
    * - SPEF at each corner
-     - 131,687 of 131,687 nets with two or more connections named
+     - 131,900 of 131,900 nets with two or more connections named
    * - GDS cells
-     - one top cell, 333 kit cells identical to the kit's, 21 via cells of the router
+     - one top cell, 333 kit cells identical to the kit's, 22 via cells of the router
    * - SDC of each mode
      - read alone in a fresh session with the netlist and the kit, no message
 
@@ -328,7 +329,7 @@ No run checked the following.
 - The models in the shift mode, and the reset arcs against the block's own bound.
 - The views' SPEF net by net against sign-off's extraction. It comes from the layout flow's extraction,
   whose totals agree with sign-off's within 2.7% in capacitance and 0.4% in resistance on this layout
-  (run 33, ``make parasitics-compare``), but the block's signed-off figures rest on sign-off's parasitics,
+  (run 36, ``make parasitics-compare``), but the block's signed-off figures rest on sign-off's parasitics,
   not on these files.
 - The hand-off SDC's reference pins at the fast corner. They are chosen at slow, while sign-off chooses
   one for each corner.

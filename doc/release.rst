@@ -3,27 +3,190 @@ Releases
 
 Each release of hydroid_rxtl is the signed-off block as the chip team receives it: the views that
 ``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
-repository. Release 1.1 is the current one. Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and
-30 did byte for byte from later commits of its line.
+repository. Release 1.2 is the current one. Release 1.1 came from commit 96b81e2 (run 33). Release 1.0
+rebuilds from its commit 8d8fe36, as runs 29 and 30 did byte for byte from later commits of its line.
 
-Candidate for release 1.2 (not released)
-----------------------------------------
+Release 1.2
+-----------
 
-The RTL of commit 0d384f6 repairs the deskew stage's realignment after a damaged or lost word, electrical
-idle and L0s exit, and counts both bad DLLPs of one word in counter 7 (``doc/interface.rst``, Receive path
-and Register ring). Its layout, run 34 (``runs/034_deskew_repairs_0d384f6.rst``), passed ``make signoff``
-with ``SIGNOFF PASS hydroid_rxtl: 29 passed`` and the new utilization goal (61.90% against 62.0%), and
-renewed ``runs/signoff.csv``. The release bars on the same layout passed too (30 passed, record 18 of 18). It is not released, because two of the project's own checks fail on it:
+Release 1.2 repairs the deskew stage's realignment and counter 7. The lanes now align on the first good
+ordered set after a damaged or lost PIPE word, after electrical idle on every lane and after an L0s exit,
+and STATUS[4] reads 0 while every lane is idle; counter 28 counts one deskew error at each such realignment,
+and counter 7 adds 2 for two bad DLLPs in one 16-symbol word (``doc/interface.rst``, Receive path and
+Register ring). The ports, the pins, the outline and every other behaviour are those of release 1.1. The
+twelve bench runs of release 1.1 pass unchanged, and the five runs of the extra bench pass on the RTL and
+on both netlists.
 
-- the Gray bus report at slow, lane 0's read pointer with 1.189 ns of arrival spread against 1.0 ns;
-- the views check, the AXI readies' late clock-to-output in the slow and typical models up to 13 ps
-  optimistic against a bound of 10 ps.
+Version
+~~~~~~~
 
-Against release 1.1 the layout fills 61.90% of the core (61.97%), meets setup by +0.070 ns (+0.220 ns) and
-hold by +0.078 ns (+0.055 ns), and draws 135.6 mW (134.5 mW). The flow changes that brought the new RTL
-under the goal are the shared ties at the SRAMs' tied pins and the area recovery after the global-route
-repair (commit 96c4664). Until a layout passes every check, the chip team keeps release 1.1, whose RTL
-lacks both repairs.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.2
+   * - Commit
+     - 5152110 (design, constraints and flow). Later commits change documents, ``doc/layout.png`` and
+       ``runs/signoff.csv`` only.
+   * - Sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 5152110 with an empty HOME (run 36,
+       signoff 1.6d, 2 h 19 min with synthesis, layout and the own checks): ``SIGNOFF PASS hydroid_rxtl: 29
+       passed``, the utilization goal included (61.90% against 62.0%), and the project's clock, Gray bus,
+       SPEF connection, four-state reset and scan shift checks passed
+   * - Release bars
+     - ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release`` on run 36's layout in its
+       build folder, after run 36 renewed the record (55 min): ``SIGNOFF PASS hydroid_rxtl: 30 passed``,
+       the record check comparing 18 of 18 figures, nothing open
+   * - Record
+     - ``runs/036_whole_signoff_5152110.rst``; figures in ``runs/signoff.csv``
+   * - Views
+     - ``make views`` in run 36's build folder, ``VIEWS CHECK PASS`` (``doc/integration.rst``)
+   * - Extra bench on the netlists
+     - ``make gate-runs`` in run 36's build folder: 20 of 20 runs on the synthesized and 20 of 20 on the ECO
+       netlist
+   * - CI
+     - ``.ci/run`` with an empty HOME passed on a clean clone of 5152110 in 45 min (exit 0), the floorplan
+       check on the ECO layout and the mutant check included
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - Deskew stage: a lost PIPE word enters the buffer as four error symbols; a damaged ordered set carries
+       no marker on the damaged lane; after an error symbol the next COM restarts the search; electrical idle
+       on every lane drops alignment (e4900ec)
+     - The lanes realigned only on the second or third ordered set after a disturbance, which cost two to
+       three SKP intervals of inbound traffic and a replay (bench runs ``realign_symbol``,
+       ``realign_lost``, ``realign_idle``, ``realign_l0s``, each failing on release 1.1's RTL)
+   * - Counter 7 counts both bad DLLPs of one word (821ef42)
+     - Two bad DLLPs whose ENDs fell in one word counted once (bench run ``dllp_pair``)
+   * - Floorplan check on the ECO layout in CI, utilization at most 62.0%; the frozen-outline stop back at
+       63.0% (1822d6c, 572f1b3)
+     - The locked limits gained the goal ``utilisation_pct`` at most 62.0, which no check of the flow held
+   * - The SRAMs' tied pins share ties, and the global-route repair gives the slack above 0.5 ns back for
+       area (96c4664)
+     - The repairs add about 3,600 um2 of cells, and release 1.1's flow then filled 62.13% of the core
+   * - A buffer beside each Gray pointer flop takes its far scan hops; the area recovery keeps the ports'
+       cells at their size (24ffb27)
+     - Run 34's layout failed the Gray bus report (a 2.3 mm scan hop on lane 0's read-pointer bit 1, 1.189 ns
+       of spread) and put a port buffer at 311 fF on another placer draw
+   * - A buffer beside the far loads of each reset port's tree (5152110)
+     - The core reset's 1.9 mm wire to its scan bypass muxes (0.96 ns of slew) made the AXI readies' flat
+       timing 11 to 13 ps slower than the models, over the views check's 10 ps
+
+Targets
+~~~~~~~
+
+Each target against its measured figure in run 36, and release 1.1's in run 33. Timing is sign-off's, with
+extracted parasitics and 5% OCV. The clock and Gray bus figures come from the project's own reports on
+sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 (run 36)
+     - Release 1.1 (run 33)
+   * - Die area (goal)
+     - at most 6,970,000 um2
+     - 6,909,810 um2
+     - 6,909,810 um2
+   * - Utilization after the ECO (goal)
+     - at most 62.0%
+     - 61.90%
+     - 61.97%
+   * - Cell area
+     - none stated
+     - 2.524 mm2
+     - 2.528 mm2
+   * - Setup at slow, ``func`` and ``shift``
+     - no negative slack
+     - +0.141 ns, +1.152 ns
+     - +0.220 ns, +1.613 ns
+   * - Hold at slow, ``func`` and ``shift``
+     - no negative slack
+     - +0.135 ns, +0.340 ns
+     - +0.125 ns, +0.293 ns
+   * - Hold at fast, ``func`` and ``shift``
+     - no negative slack
+     - +0.086 ns, +0.082 ns
+     - +0.055 ns, +0.092 ns
+   * - Recovery, every corner
+     - no negative slack (0.5 ns aimed for)
+     - +0.589 ns (``ring_rst_n``, slow); ``core_rst_n`` +5.558 ns
+     - +0.667 ns; +5.559 ns
+   * - Removal, every corner
+     - no negative slack (0.5 ns aimed for)
+     - +0.621 ns (lane 3's reset, fast)
+     - +0.639 ns
+   * - ``core_clk`` insertion and skew, slow
+     - 3.0 ns, 0.6 ns
+     - 2.804 ns, 0.513 ns
+     - 2.663 ns, 0.454 ns
+   * - ``core_clk`` insertion and skew, fast
+     - 3.0 ns, 0.6 ns
+     - 1.336 ns, 0.292 ns
+     - 1.306 ns, 0.304 ns
+   * - ``rx_clkN`` insertion and skew, slow, worst lane
+     - 2.7 ns, 0.5 ns
+     - 1.880 ns (lane 2), 0.232 ns (lane 3)
+     - 1.785 ns, 0.312 ns
+   * - Gray pointer buses, delay and spread, slow, worst bus
+     - 6.0 ns, 1.0 ns
+     - 1.014 ns, 0.614 ns (lane 1 read)
+     - 0.888 ns, 0.492 ns
+   * - Static IR drop, VDD and VSS
+     - 3% per rail
+     - 0.216%, 0.165%
+     - 0.235%, 0.185%
+   * - Power, ``workload`` run at typical
+     - none stated
+     - 135.6 mW
+     - 134.5 mW
+   * - Global-route overflow when detailed routing starts
+     - none
+     - 6 edges one track over
+     - 8 edges one track over
+   * - DRC with the kit's deck, LVS, routing
+     - no violation
+     - 0, clean (315,535 instances, 132,105 nets, 771 ports), 0
+     - 0, clean, 0
+   * - Realignment after a damaged or lost word, electrical idle and L0s exit
+     - the TLPs after the first good ordered set are taken
+     - pass on the RTL and both netlists
+     - not met
+   * - Two bad DLLPs in one word
+     - counter 7 rises by 2
+     - pass on the RTL and both netlists
+     - not met
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 98.4% and 97.3% (98.0% and 96.8% by the twelve bench runs); 28 of 30 and 17 of 20
+     - 98.2% and 97.0%; 29 of 30 and 17 of 20
+
+The bench's latency figures (272 and 11 cycles) and the ppm runs are unchanged from release 1.1.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. ``README.rst`` lists the weaknesses in full. Against release 1.1:
+
+- Setup is +0.141 ns against +0.220 ns, since the area recovery after the global-route repair gives back
+  the slack above 0.5 ns on the global routes.
+- The ``core_clk`` tree is 2.804 ns deep with 0.513 ns of skew at slow, 0.196 and 0.087 ns inside its
+  limits (2.663 and 0.454 ns in release 1.1).
+- The utilization goal is met by 0.10 points on the default draw. No other placer draw of this flow was
+  run; on run 34's flow, draw 2 put a port buffer at 311 fF against 300.
+- The extra bench's five runs are not among the sign-off command's bench and gate-level items, nor counted
+  at a release, because the bench may list twelve runs; ``make gate-runs`` runs them on both netlists.
+- Mutant 6, one of the sixteen COM comparators of the deskew stage's restart, survives, with no proof.
 
 Release 1.1
 -----------

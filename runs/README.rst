@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 34 (runs 13 to 33 wrote earlier layouts'); the sign-off command
+otherwise. ``signoff.csv`` holds the main figures of run 36 (runs 13 to 34 wrote earlier layouts'); the sign-off command
 wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -374,3 +374,14 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router)
      - not read
      - ``035_whole_signoff_24ffb27_spoiled.rst``
+   * - 36
+     - 5152110
+     - whole sign-off of release 1.2 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv`` renewed; every own
+       check and the views check pass; release bars on the same layout, SIGNOFF PASS
+     - +0.141
+     - 0.00
+     - +0.082 fast (shift)
+     - 6 (last global route)
+     - 0 (router and kit deck)
+     - 2,523,654 (cells)
+     - ``036_whole_signoff_5152110.rst``
