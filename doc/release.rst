@@ -182,8 +182,9 @@ Nothing stands in ``signoff/pending``. ``README.rst`` lists the weaknesses in fu
   the slack above 0.5 ns on the global routes.
 - The ``core_clk`` tree is 2.804 ns deep with 0.513 ns of skew at slow, 0.196 and 0.087 ns inside its
   limits (2.663 and 0.454 ns in release 1.1).
-- The utilization goal is met by 0.10 points on the default draw. No other placer draw of this flow was
-  run; on run 34's flow, draw 2 put a port buffer at 311 fF against 300.
+- The utilization goal is met by 0.10 points on the default draw. Placer draw 2 of this flow gave 61.54%
+  and passed sign-off's slack and electrical checks and the project's own checks, with no whole sign-off;
+  draw 3 was not run.
 - The extra bench's five runs are not among the sign-off command's bench and gate-level items, nor counted
   at a release, because the bench may list twelve runs; ``make gate-runs`` runs them on both netlists.
 - Mutant 6, one of the sixteen COM comparators of the deskew stage's restart, survives, with no proof.

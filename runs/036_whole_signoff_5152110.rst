@@ -198,10 +198,30 @@ In run 36's clone and build folder, after the sign-off:
 CI (``.ci/run`` with an empty HOME on a clean clone of 5152110) passed in 2,704 s, the floorplan check on the
 ECO layout and the mutant check included.
 
+Placer draw 2 of the same flow
+------------------------------
+
+After the release, 5152110's flow ran from placement on placer draw 2 (``GLOBAL_PLACEMENT_ARGS="-random_seed
+2"``, four threads) in a scratch build folder that holds the same synthesized netlist and floorplan. Draw 2
+of run 34's flow had failed sign-off's electrical check on the port buffer of ``ring_out_data[7]`` (311 fF
+against 300) and left 177 gcell edges over.
+
+- Floorplan check on the ECO layout: 61.54%, no misses. The last global route left 4 gcell edges one track
+  over; the router ended with no violation. The ECO gave 6 Gray scan hop buffers (11 on the default draw)
+  and 2 reset far-load buffers, both on ``core_rst_n``'s tree as on the default draw.
+- Sign-off's slack and electrical checks alone (``--only slack,electrical -j 4``): both pass, setup +0.121
+  ns, hold +0.076 ns; no pin over its capacitance or slew limit.
+- ``make own-checks`` on those parasitics: ``CLOCK REPORT PASS`` (``core_clk`` 2.612 ns and 0.442 ns at
+  slow), ``GRAY BUS REPORT PASS`` (worst bus lane 2's write pointer, 1.176 ns of delay and 0.781 ns of
+  spread at slow), ``SPEF CONNECT PASS``, ``XCHECK PASS`` and ``SCAN PASS: 13 chains``.
+- The ECO stage's own report after its edits read -0.24 ns of setup, from its estimate of the rerouted nets
+  before extraction; on the extracted wires the flow's timing read +0.10 ns and sign-off +0.121 ns. Where the
+  estimate goes wrong was not looked into.
+
+No whole sign-off, views or release bars ran on this draw, and draw 3 was not run.
+
 Not done
 --------
 
-- No other placer draw of 5152110's flow was run. Draw 2 of run 34's flow had failed the electrical check
-  on a port buffer (311 fF); 24ffb27 keeps port cells at their size through the recovery, but that draw was
-  not rerun.
+- Placer draw 3 of 5152110's flow was not run, and draw 2 was judged by the checks above alone.
 - Mutant 6 still survives (run 34), with no proof.
