@@ -1,10 +1,11 @@
 // Lane deskew: removes ordered sets from the four lane streams and lines the lanes up again.
 // Each lane's data symbols are packed into words of four in a short queue, and the first data symbol
-// after a TS1, TS2 or SKP ordered set carries a marker. Alignment is taken when every lane has started
-// its words at a marker, and from then on a word leaves every lane together whenever all lanes hold one.
-// A column whose markers disagree, or a queue that overruns, drops alignment and starts a new search.
-// An error symbol may have moved its lane against the others, so after one the search starts again at
-// the next ordered set's first COM, and electrical idle on every lane drops alignment.
+// after a SKP ordered set, or after a TS1 or TS2 whose identifiers are whole, carries a marker. Alignment
+// is taken when every lane has started its words at a marker, and from then on a word leaves every lane
+// together whenever all lanes hold one. When the markers at the queue heads disagree, or a queue
+// overruns, each lane drops its words up to its next marker and holds it until every lane shows one.
+// Every lane closes its word with idle symbols at each COM, so the markers of an ordered set start a word
+// on every lane even where an error symbol or a stray COM has moved a lane against the others.
 module lane_deskew (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,6 +24,8 @@ module lane_deskew (
   localparam logic [8:0] FTS = 9'h13c;
   localparam logic [8:0] IDL = 9'h17c;
   localparam logic [8:0] EIE = 9'h1fc;
+  localparam logic [8:0] TS1_ID = 9'h04a;
+  localparam logic [8:0] TS2_ID = 9'h045;
   localparam logic [8:0] ERROR_SYMBOL = 9'h100;
 
   typedef enum logic [1:0] {
@@ -36,12 +39,15 @@ module lane_deskew (
   os_state_t  os_state [0:3];
   logic [3:0] os_remaining [0:3];
   logic [3:0] marker_pending;
+  logic [3:0] training_set;
 
   os_state_t  os_state_next [0:3];
   logic [3:0] os_remaining_next [0:3];
   logic [3:0] marker_pending_next;
+  logic [3:0] training_set_next;
   logic [3:0] symbol_data [0:3];
   logic [3:0] symbol_marker [0:3];
+  logic [3:0] symbol_com_at [0:3];
   logic [3:0] symbol_error;
   logic [3:0] symbol_com;
 
@@ -50,8 +56,10 @@ module lane_deskew (
       os_state_next[lane] = os_state[lane];
       os_remaining_next[lane] = os_remaining[lane];
       marker_pending_next[lane] = marker_pending[lane];
+      training_set_next[lane] = training_set[lane];
       symbol_data[lane] = '0;
       symbol_marker[lane] = '0;
+      symbol_com_at[lane] = '0;
       symbol_error[lane] = 1'b0;
       symbol_com[lane] = 1'b0;
       for (int j = 0; j < 4; j++) begin
@@ -62,6 +70,7 @@ module lane_deskew (
         end
         if (lane_word_valid[lane] && symbol == COM) begin
           symbol_com[lane] = 1'b1;
+          symbol_com_at[lane][j] = 1'b1;
         end
         // A damaged SKP ordered set, or one whose kind is lost, ends at the error symbol and marks nothing
         if (lane_word_valid[lane] && symbol == ERROR_SYMBOL &&
@@ -87,13 +96,12 @@ module lane_deskew (
               end else if (symbol == FTS || symbol == IDL) begin
                 os_state_next[lane] = OS_COUNT;
                 os_remaining_next[lane] = 4'd2;
+                training_set_next[lane] = 1'b0;
               end else begin
                 os_state_next[lane] = OS_COUNT;
                 os_remaining_next[lane] = 4'd14;
-                // TS1 and TS2 align, an electrical idle exit set does not
-                if (symbol != EIE) begin
-                  marker_pending_next[lane] = 1'b1;
-                end
+                // An electrical idle exit set never aligns
+                training_set_next[lane] = (symbol != EIE);
               end
             end
             OS_SKP_RUN: begin
@@ -107,9 +115,17 @@ module lane_deskew (
               end
             end
             default: begin
+              // A COM inside a packet makes its lane take 16 symbols as a set, so a TS1 or TS2 marks
+              // only when symbols 6 to 15 all carry an identifier
+              if (os_remaining_next[lane] <= 4'd10 && symbol != TS1_ID && symbol != TS2_ID) begin
+                training_set_next[lane] = 1'b0;
+              end
               os_remaining_next[lane] = os_remaining_next[lane] - 4'd1;
               if (os_remaining_next[lane] == 4'd0) begin
                 os_state_next[lane] = OS_NONE;
+                if (training_set_next[lane]) begin
+                  marker_pending_next[lane] = 1'b1;
+                end
               end
             end
           endcase
@@ -124,10 +140,12 @@ module lane_deskew (
         os_state[lane] <= OS_NONE;
         os_remaining[lane] <= '0;
         marker_pending[lane] <= 1'b0;
+        training_set[lane] <= 1'b0;
       end else begin
         os_state[lane] <= os_state_next[lane];
         os_remaining[lane] <= os_remaining_next[lane];
         marker_pending[lane] <= marker_pending_next[lane];
+        training_set[lane] <= training_set_next[lane];
       end
     end
   end
@@ -136,6 +154,7 @@ module lane_deskew (
   logic [143:0] parsed_word;
   logic [3:0]   parsed_data [0:3];
   logic [3:0]   parsed_marker [0:3];
+  logic [3:0]   parsed_com [0:3];
   logic         parsed_error;
 
   always_ff @(posedge clk) begin
@@ -147,9 +166,11 @@ module lane_deskew (
       if (!rst_n || lane_in_reset[lane]) begin
         parsed_data[lane] <= '0;
         parsed_marker[lane] <= '0;
+        parsed_com[lane] <= '0;
       end else begin
         parsed_data[lane] <= symbol_data[lane];
         parsed_marker[lane] <= symbol_marker[lane];
+        parsed_com[lane] <= symbol_com_at[lane];
       end
     end
     parsed_error <= rst_n && (|(symbol_error & ~lane_in_reset));
@@ -160,33 +181,41 @@ module lane_deskew (
   // data symbols from one marker to the next, so word boundaries stay on the same columns in all lanes.
   // Six words a lane. After a lane restart at -600 ppm with 8 ns of skew and the longest SKP interval,
   // the other lanes hold up to 21 symbols while the search waits for the restarted lane's marker, and
-  // six words with the residue hold 27.
+  // six words with three symbols of residue hold 27.
   localparam int QUEUE_WORDS = 6;
 
-  logic [29:0] residue [0:3];
-  logic [1:0]  residue_count [0:3];
+  logic [39:0] residue [0:3];
+  logic [2:0]  residue_count [0:3];
   logic [39:0] word_queue [0:3][0:QUEUE_WORDS-1];
   logic [2:0]  queue_write [0:3];
-  logic [2:0]  queue_read;
+  logic [2:0]  queue_read [0:3];
   logic [2:0]  queue_count [0:3];
   logic [3:0]  armed;
   logic        aligned;
+  logic        seeking;
   logic        resync;
+  logic [3:0]  lanes_started;
+  logic        quiet;
 
   // Symbols kept this cycle, packed to the front
   // While the search runs, a lane keeps nothing until its first marker
   logic [39:0] kept [0:3];
   logic [2:0]  kept_count [0:3];
+  logic [2:0]  kept_ahead_count [0:3];
   logic [3:0]  armed_next;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic taking;
+      logic com_seen;
       taking = aligned || armed[lane];
+      com_seen = 1'b0;
       kept[lane] = '0;
       kept_count[lane] = '0;
+      kept_ahead_count[lane] = '0;
       for (int j = 0; j < 4; j++) begin
         taking = taking || parsed_marker[lane][j];
+        com_seen = com_seen || parsed_com[lane][j];
         // Written by place with constant selects, since a variable part-select on the left reads
         // differently in some frontends
         if (parsed_data[lane][j] && taking) begin
@@ -197,6 +226,9 @@ module lane_deskew (
             default: kept[lane][39:30] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
           endcase
           kept_count[lane] = kept_count[lane] + 3'd1;
+          if (!com_seen) begin
+            kept_ahead_count[lane] = kept_ahead_count[lane] + 3'd1;
+          end
         end
       end
       armed_next[lane] = armed[lane] || (|parsed_marker[lane]);
@@ -204,88 +236,176 @@ module lane_deskew (
   end
 
   // Whole words behind the residue
+  // At a COM the lane fills the rest of its word with idle symbols, so that the first data symbol after
+  // the set starts a word. A residue that is a whole word goes out in the next cycle.
+  logic [3:0]  closing;
+  logic [3:0]  residue_whole;
   logic [69:0] merged [0:3];
   logic [2:0]  merged_count [0:3];
   logic [3:0]  push;
+  logic [39:0] push_word [0:3];
+  logic [39:0] residue_next [0:3];
+  logic [2:0]  residue_count_next [0:3];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      merged[lane] = {40'b0, residue[lane]} | ({30'b0, kept[lane]} << (10 * residue_count[lane]));
-      merged_count[lane] = 3'(residue_count[lane]) + kept_count[lane];
-      push[lane] = merged_count[lane][2];
+      closing[lane] = |parsed_com[lane];
+      residue_whole[lane] = residue_count[lane][2];
+      merged[lane] = {30'b0, residue[lane]} | ({30'b0, kept[lane]} << (10 * residue_count[lane][1:0]));
+      merged_count[lane] = residue_count[lane][1:0] + kept_count[lane];
+      if (residue_whole[lane] || (closing[lane] && kept_ahead_count[lane] == 3'd0)) begin
+        // The residue leaves as it is, and this cycle's symbols start the next word
+        push[lane] = (residue_count[lane] != 3'd0);
+        push_word[lane] = residue[lane];
+        residue_next[lane] = kept[lane];
+        residue_count_next[lane] = (closing[lane] && kept_ahead_count[lane] != 3'd0) ? 3'd4 : kept_count[lane];
+      end else if (closing[lane]) begin
+        // The word closes after the symbols ahead of the COM. Data behind the COM in the same lane word comes
+        // only from a set shorter than three symbols or a damaged one, and stays in the closed words.
+        push[lane] = 1'b1;
+        push_word[lane] = merged[lane][39:0];
+        residue_next[lane] = {10'b0, merged[lane][69:40]};
+        residue_count_next[lane] = (merged_count[lane] > 3'd4) ? 3'd4 : 3'd0;
+      end else begin
+        push[lane] = merged_count[lane][2];
+        push_word[lane] = merged[lane][39:0];
+        residue_next[lane] = push[lane] ? {10'b0, merged[lane][69:40]} : merged[lane][39:0];
+        residue_count_next[lane] = {1'b0, merged_count[lane][1:0]};
+      end
     end
   end
 
-  // A word leaves from every lane together
-  logic        pop;
+  // Queue heads
   logic [39:0] head [0:3];
-  logic [3:0]  overrun;
+  logic [3:0]  head_marked;
+  logic [3:0]  filled;
+  logic        heads_agree;
+  logic        pop;
   logic        mismatch;
 
   always_comb begin
-    pop = aligned;
     for (int lane = 0; lane < 4; lane++) begin
-      head[lane] = word_queue[lane][queue_read];
-      pop = pop && (queue_count[lane] != 3'd0);
+      head[lane] = word_queue[lane][queue_read[lane]];
+      head_marked[lane] = head[lane][39] || head[lane][29] || head[lane][19] || head[lane][9];
+      filled[lane] = (queue_count[lane] != 3'd0);
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      overrun[lane] = push[lane] && !pop && (queue_count[lane] == 3'(QUEUE_WORDS));
-    end
-    mismatch = 1'b0;
+    heads_agree = 1'b1;
     for (int t = 0; t < 4; t++) begin
       for (int lane = 1; lane < 4; lane++) begin
         if (head[lane][10*t + 9] != head[0][10*t + 9]) begin
-          mismatch = pop;
+          heads_agree = 1'b0;
         end
       end
+    end
+    // A word leaves from every lane together
+    pop = (&filled) && heads_agree && (aligned || (seeking && (&head_marked)));
+    mismatch = aligned && (&filled) && !heads_agree;
+  end
+
+  // Words dropped while the lanes seek their markers
+  // A lane whose head has no marker drops every word up to its first marked one. A lane whose head
+  // holds a marker waits for the others, and gives the marker up once its queue is full.
+  logic [2:0] marked_distance [0:3];
+  logic [2:0] drop [0:3];
+  logic [3:0] accept;
+  logic [3:0] overrun;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [QUEUE_WORDS-1:0] word_marked;
+      logic [QUEUE_WORDS-1:0] marked_ahead;
+      for (int k = 0; k < QUEUE_WORDS; k++) begin
+        word_marked[k] = word_queue[lane][k][39] || word_queue[lane][k][29] || word_queue[lane][k][19] ||
+                         word_queue[lane][k][9];
+      end
+      marked_ahead = 6'({word_marked, word_marked} >> queue_read[lane]);
+      marked_distance[lane] = queue_count[lane];
+      for (int i = QUEUE_WORDS - 1; i >= 0; i--) begin
+        if (marked_ahead[i] && 3'(i) < queue_count[lane]) begin
+          marked_distance[lane] = 3'(i);
+        end
+      end
+      // The search starts in the cycle of the disagreement, when the other lanes' queues are fullest
+      if (pop) begin
+        drop[lane] = 3'd1;
+      end else if ((seeking || mismatch) && !head_marked[lane]) begin
+        drop[lane] = marked_distance[lane];
+      end else if ((seeking || mismatch) && push[lane] && queue_count[lane] == 3'(QUEUE_WORDS)) begin
+        drop[lane] = 3'd1;
+      end else begin
+        drop[lane] = 3'd0;
+      end
+      accept[lane] = push[lane] && (queue_count[lane] != 3'(QUEUE_WORDS) || drop[lane] != 3'd0);
+      overrun[lane] = push[lane] && !accept[lane];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (push[lane]) begin
-        word_queue[lane][queue_write[lane]] <= merged[lane][39:0];
+      if (accept[lane]) begin
+        word_queue[lane][queue_write[lane]] <= push_word[lane];
       end
     end
   end
 
   // Alignment
-  // After an error symbol the first COM of any lane clears the queues while that lane's word waits in
-  // the parse register, so the search takes the markers of the same ordered set.
+  // An error symbol may have moved its lane, so once every lane has started a set after it, and until the
+  // lanes next agree on a set, a disagreement counts no deskew error. A set that the error damaged still
+  // counts.
   logic lose;
-  logic restart;
+  logic sets_started;
   logic clear;
 
-  assign lose = aligned && (mismatch || (|overrun));
-  assign restart = aligned && resync && (|symbol_com);
-  assign clear = lose || restart || (|lane_in_reset) || (&lane_idle) || (!aligned && (|overrun));
+  assign lose = mismatch || (aligned && (|overrun));
+  assign sets_started = resync && (&(lanes_started | symbol_com));
+  assign clear = (|lane_in_reset) || (&lane_idle) || (!aligned && !seeking && (|overrun));
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       aligned <= 1'b0;
+      seeking <= 1'b0;
       armed <= '0;
       resync <= 1'b0;
-      queue_read <= '0;
+      lanes_started <= '0;
+      quiet <= 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
         residue[lane] <= '0;
         residue_count[lane] <= '0;
+        queue_read[lane] <= '0;
         queue_write[lane] <= '0;
         queue_count[lane] <= '0;
       end
     end else begin
-      aligned <= aligned || (&armed_next);
       armed <= armed_next;
-      resync <= resync || (aligned && parsed_error);
-      if (pop) begin
-        queue_read <= (queue_read == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_read + 3'd1;
+      if (!aligned && !seeking) begin
+        aligned <= &armed_next;
+      end else if (lose) begin
+        aligned <= 1'b0;
+        seeking <= 1'b1;
+      end else if (seeking && pop) begin
+        aligned <= 1'b1;
+        seeking <= 1'b0;
+      end
+      resync <= ((aligned || seeking) && parsed_error) || (resync && !sets_started);
+      lanes_started <= parsed_error ? 4'b0 : (lanes_started | symbol_com);
+      if (sets_started) begin
+        quiet <= 1'b1;
+      end else if (pop && (&head_marked)) begin
+        quiet <= 1'b0;
       end
       for (int lane = 0; lane < 4; lane++) begin
-        residue[lane] <= push[lane] ? merged[lane][69:40] : merged[lane][29:0];
-        residue_count[lane] <= merged_count[lane][1:0];
-        if (push[lane]) begin
+        logic [3:0] read_next;
+        residue[lane] <= residue_next[lane];
+        residue_count[lane] <= residue_count_next[lane];
+        read_next = 4'(queue_read[lane]) + 4'(drop[lane]);
+        if (read_next >= 4'(QUEUE_WORDS)) begin
+          read_next = read_next - 4'(QUEUE_WORDS);
+        end
+        queue_read[lane] <= read_next[2:0];
+        if (accept[lane]) begin
           queue_write[lane] <= (queue_write[lane] == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_write[lane] + 3'd1;
         end
-        queue_count[lane] <= queue_count[lane] + 3'(push[lane]) - 3'(pop);
+        queue_count[lane] <= queue_count[lane] - drop[lane] + 3'(accept[lane]);
       end
     end
   end
@@ -305,9 +425,9 @@ module lane_deskew (
       link_aligned <= 1'b0;
       deskew_error <= 1'b0;
     end else begin
-      frame_word_valid <= pop && !mismatch && !(|lane_in_reset);
-      link_aligned <= aligned && !clear;
-      deskew_error <= lose;
+      frame_word_valid <= pop && !(|lane_in_reset);
+      link_aligned <= !clear && ((aligned && !lose) || (seeking && pop));
+      deskew_error <= (mismatch && !quiet) || (aligned && (|overrun));
     end
   end
 
