@@ -174,25 +174,35 @@ reach the framer. A lane whose elastic buffer overflows or underflows counts the
 with lanes 600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol times never does.
 
 The lanes are aligned once each of them has started its data at the first data symbol after one TS1, TS2
-or SKP ordered set, and ``STATUS[4]`` then reads 1. Alignment is lost in the following cases, each given
-with the ordered set on which the lanes align again:
+or SKP ordered set, and ``STATUS[4]`` then reads 1. A TS1 or TS2 counts only if its symbols 6 to 15 all
+carry the TS1 or TS2 identifier. At every COM each lane fills the rest of its four-symbol deskew word with
+logical idle, so the data after every ordered set starts a word on every lane, and the framer sees up to
+three symbol times of idle ahead of the set's place in the stream.
+
+An error symbol does not lose the alignment. The packet it falls in is a framing error (below), and the
+packets before and after it are taken. Alignment is lost in the following cases, each given with the ordered
+set on which the lanes align again:
 
 - a lane restart (``rx_rst_nN``), the next TS1, TS2 or SKP ordered set;
 - electrical idle on every lane, once every lane's elastic buffer has run dry, so that ``STATUS[4]`` reads
   0 through the idle and the training sets, or the SKP ordered set after the FTSs of an L0s exit, align
   the lanes again;
-- an error symbol on any lane while the lanes are aligned (a word with decode or disparity status, or a
-  word without valid), which may have moved its lane against the others. The next COM on any lane empties
-  the deskew queues and starts the search, so the lanes align on the first ordered set that every lane
-  receives whole after the error symbol;
-- deskew queue heads whose markers disagree, or a deskew queue that overruns, while the lanes are aligned
-  (counter 28). A disagreement is seen only once the markers reach the queue heads, so the lanes align on
-  the ordered set after that one. A SKP ordered set that an error symbol damaged on some lanes carries no
-  marker there, so its markers disagree, and it counts once. Damaged on every lane, it counts none.
+- deskew queue heads whose markers disagree, or a deskew queue that overruns, while the lanes are aligned.
+  Each lane then drops its queued words up to its first marked one and holds it until every lane holds
+  one, so the lanes align on the first ordered set that every lane receives whole, whether its markers are
+  queued already or still to come. Markers disagree after a slip that moved one lane against the others,
+  such as a word that the PHY drops or repeats, or a COM in place of a data symbol (K28.5 for D28.5),
+  which makes its lane take the next 15 symbols as a set. A SKP ordered set that an error symbol damaged on
+  some lanes carries no marker there, and the lanes then align on the next whole one.
 
-The TLPs after the ordered set that aligns the lanes are taken. Symbols still in the deskew queues when
-alignment is lost are dropped, so a packet in progress, or one that ended shortly before the ordered set,
-is lost and replayed by the link partner.
+Counter 28 counts each such disagreement and overrun, except the disagreements from the time every lane
+has started an ordered set after an error symbol until the lanes next agree on one, since the error symbol
+may have moved its lane. A SKP ordered set damaged on some lanes therefore counts once, and one damaged on
+every lane counts none.
+
+The packets that the lanes deliver while they are aligned are reported, each with its own status. The
+words that the lanes drop while they seek their markers lie between the slip and the ordered set that
+aligns them, so a packet that overlaps them is lost and replayed by the link partner.
 
 The framer checks each TLP's LCRC and sequence number and reports it on ``dll_seq_*``. The expected
 sequence number starts at 0 after a core reset. A TLP is
@@ -533,7 +543,8 @@ Event counters, by k: 0 bad LCRC, 1 duplicate, 2 out of sequence, 3 nullified, 4
 window or whose window lacks the right it needs), 10 region overrun, 11 mailbox large, 12 mailbox full,
 13 Unsupported Request, 14 write queue overflow, 15 non-posted overrun, 16 to 19 lane 0 to 3 overflow,
 20 to 23 lane underflow, 24 to 27 lane decode error (one for every four error symbols), 28 deskew error
-(deskew queue heads whose markers disagree, or a deskew queue overrun, while the lanes are aligned).
+(deskew queue heads whose markers disagree, or a deskew queue overrun, while the lanes are aligned, as
+Receive path gives).
 
 Where requests meet
 -------------------

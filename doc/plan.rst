@@ -76,19 +76,29 @@ buffer never more than two words off half. Overflow and underflow are counted, n
 The deskew stage removes ordered sets symbol by symbol, aligns the four lanes on the COM of TS1, TS2 and SKP
 ordered sets, absorbs up to 8 ns (one word) of lane skew plus the buffers' slips, and hands 16 symbols a
 cycle to the framer. A lane's word that arrives without valid enters its buffer as four error symbols, so
-a damaged or lost word never changes the lane's symbol count. After an error symbol the deskew stage
-empties its queues at the next COM on any lane and searches again, so the lanes align on the first whole
-ordered set after the damage. Electrical idle on every lane drops the alignment once the buffers have run
-dry, and the training sets or the SKP ordered set of an L0s exit align the lanes again.
+a damaged or lost word never changes the lane's symbol count, and an error symbol leaves the alignment as
+it is. Each lane closes its deskew word with idle symbols at every COM, so that the first data symbol after
+a set, which carries the lane's marker, starts a word on every lane whatever moved a lane. When the markers
+at the queue heads disagree, each lane drops its words up to its first marked one and holds it until every
+lane holds one. The markers of the first set that every lane received whole then line the lanes up again,
+even when they were queued before the disagreement was seen, and no word that the lanes queued ahead of
+the slip is dropped. A TS1 or TS2 marks only when its ten identifier symbols are whole, so that a COM in
+place of a data symbol, after which its lane takes 16 symbols as a set, sets no marker. Electrical idle on
+every lane drops the alignment once the buffers have run dry, and the training sets or the SKP ordered set
+of an L0s exit align the lanes again.
 
-Each lane's deskew queue holds six words and up to three symbols of residue, 27 symbols in all. The
-deepest need comes after a lane restart at -600 ppm. The running lanes then sit near the low end of their
-buffers' band, because they only insert SKP symbols, while the restarted lane starts reading at six words
-and trails them by the difference on top of the skew. Until its marker arrives the other lanes keep every
-symbol after theirs. With 8 ns of skew and SKP ordered sets at the longest interval they held up to 21
-symbols (run 25, bench ``ppm_slow`` with a probe of the queue fill), so the margin is 6 symbols. At +600 ppm
-the peak was 16. The bench restarts the latest lane with a word of extra delay as well, which overflows a
-queue with less than a word to spare.
+Each lane's deskew queue holds six words and up to three symbols of residue, 27 symbols in all, and for one
+cycle after a COM the residue can hold the closed word. The deepest need after a lane restart comes at -600
+ppm. The running lanes then sit near the low end of their buffers' band, because they only insert SKP
+symbols, while the restarted lane starts reading at six words and trails them by the difference on top of
+the skew. Until its marker arrives the other lanes keep every symbol after theirs. With 8 ns of skew and SKP
+ordered sets at the longest interval they held up to 21 symbols (run 25, and again on the RTL of commit
+97f3eb9, bench ``ppm_slow`` with a probe of the queue fill), so the margin is 6 symbols. At +600 ppm the
+peak was 16. The bench restarts the latest lane with a word of extra delay as well, which overflows a queue
+with less than a word to spare. A COM in place of a data symbol costs its lane 16 symbols, so the other
+lanes' queues grow by four words until the next SKP ordered set lines the lanes up again. With 8 ns of skew
+they reached 27 symbols (bench ``deskew_slip`` with the probe), and the drops start in the cycle in which
+the markers disagree, before any queue overruns.
 
 On x4 every packet starts on lane 0, so a packet starts in one of four symbol times of a 16-symbol word.
 The framer realigns each TLP so its header starts in DW0, checks LCRC and the DLLP CRC, keeps the next

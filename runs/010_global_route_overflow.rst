@@ -1,7 +1,7 @@
 Global-route overflow against the adjusted capacity
 ===================================================
 
-The issue asks for detailed routing to start with no global-route overflow. Run 9's layout did not: after
+The project starts detailed routing only with no global-route overflow. Run 9's layout did not: after
 the global-route step's repairs and antenna pass, 274 gcell edges lay over the adjusted capacity by 309
 tracks in all (``GRT-9010 ... all have free tracks``), so every such edge still had real tracks free, and
 detailed routing ended with no violation. The overflow is counted against the layer adjustments of
