@@ -33,7 +33,8 @@ First review
      - high
      - No word alignment. The packers drop and add SKP symbols in any slot and the deskew stage finds COM in
        any slot.
-     - bench ``ppm_fast`` and ``ppm_slow``
+     - bench ``ppm_fast``, ``ppm_slow`` and ``skp_word_edge`` (every SKP ordered set split across two of
+       lane 0's words)
    * - R3
      - Splitting "up to the next 64-byte boundary, capped by the payload limit" never exceeds 64 bytes, so a
        4 KB read takes 320 cycles, not 272.

@@ -7,11 +7,12 @@ design = "design.json"
 build = "build/hydroid_rxtl"
 variant = "base"
 
-# Runs of the deskew realignment and of DLLP pairs: the bench may have twelve runs at most
+# Runs of the deskew realignment, of DLLP pairs and of SKP ordered sets across a word boundary: the bench may
+# have twelve runs at most
 [[extra_bench]]
 top = "hydroid_rxtl_tb"
 files = ["tb/pcie_pkg.sv", "tb/ref_model.sv", "tb/axi_manager.sv", "tb/cpl_checker.sv", "tb/link_partner.sv", "tb/phy_lane.sv", "tb/ring_driver.sv", "tb/hydroid_rxtl_tb.sv"]
-plusargs = ["+test=realign_symbol", "+test=realign_lost", "+test=realign_idle", "+test=realign_l0s", "+test=dllp_pair", "+test=deskew_tail_symbol", "+test=deskew_tail_lost", "+test=deskew_slip"]
+plusargs = ["+test=realign_symbol", "+test=realign_lost", "+test=realign_idle", "+test=realign_l0s", "+test=dllp_pair", "+test=deskew_tail_symbol", "+test=deskew_tail_lost", "+test=deskew_slip", "+test=skp_word_edge"]
 
 [files]
 synth = "$build/synth/hydroid_rxtl.v"
