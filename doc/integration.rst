@@ -3,9 +3,9 @@ Integration notes
 
 hydroid_rxtl is delivered as a hardened block for the bridge's top level. ``make views`` writes its views
 from the signed-off ECO layout into ``build/hydroid_rxtl/views/`` and ends with the views check described
-below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 36's
-layout (commit 5152110, release 1.2) and from the views that ``make views`` built from it in the same build
-folder. The ports, pins and supply straps are those of release 1.0.
+below. The ports and their behaviour are in ``doc/interface.rst``. Figures on this page come from run 37's
+layout (commit 97f3eb9, release 1.3) and from the views that ``make views`` built from it, in a scratch
+build folder whose ECO DEF is byte for byte run 37's. The ports, pins and supply straps are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Clocks
 Every clock enters at its own pin and has its own tree inside the block. The chip drives each pin and
 balances its tree against the block's insertion delay. The table gives the latency from the pin to the
 clock pins of the block's registers and SRAMs: the earliest, the mean over all sinks of their early and
-late arrivals, and the latest (run 36, from the sink arrivals that the project's clock report writes on
+late arrivals, and the latest (run 37, from the sink arrivals that the project's clock report writes on
 sign-off's parasitics).
 
 .. list-table::
@@ -86,34 +86,34 @@ sign-off's parasitics).
      - Skew at slow, limit
    * - ``core_clk``
      - south, x 14.9
-     - 2.040, 2.362, 2.804
-     - 0.922, 1.074, 1.337
-     - 0.513, 0.6
+     - 1.983, 2.235, 2.679
+     - 0.895, 1.031, 1.270
+     - 0.449, 0.6
    * - ``rx_clk0``
      - west, y 1466.2
-     - 1.389, 1.551, 1.731
-     - 0.560, 0.643, 0.732
-     - 0.158, 0.5
+     - 1.312, 1.449, 1.648
+     - 0.540, 0.600, 0.684
+     - 0.157, 0.5
    * - ``rx_clk1``
      - west, y 1205.8
-     - 1.554, 1.704, 1.853
-     - 0.611, 0.686, 0.755
-     - 0.098, 0.5
+     - 1.130, 1.261, 1.422
+     - 0.468, 0.525, 0.584
+     - 0.126, 0.5
    * - ``rx_clk2``
      - west, y 945.0
-     - 1.458, 1.664, 1.880
-     - 0.601, 0.688, 0.788
-     - 0.222, 0.5
+     - 1.479, 1.801, 2.035
+     - 0.592, 0.727, 0.823
+     - 0.356, 0.5
    * - ``rx_clk3``
      - west, y 684.6
-     - 1.151, 1.306, 1.542
-     - 0.459, 0.536, 0.634
-     - 0.232, 0.5
+     - 1.355, 1.503, 1.696
+     - 0.551, 0.618, 0.690
+     - 0.154, 0.5
    * - ``ring_clk``
      - south, x 42.7
-     - 1.149, 1.227, 1.321
-     - 0.501, 0.545, 0.586
-     - 0.025, none
+     - 1.333, 1.422, 1.518
+     - 0.552, 0.599, 0.641
+     - 0.024, none
 
 The specification limits the insertion delay to 3.0 ns for ``core_clk`` and 2.7 ns for each ``rx_clkN``.
 The Liberty models carry these latencies inside their arcs, so the chip sets no latency on the block's
@@ -144,7 +144,7 @@ Each reset is active low, asserted asynchronously and released through its own s
 The constraints bound each reset port into its synchronizer by a maximum delay of 6.0 ns, with no hold
 check. The Liberty models leave that bound out and time the reset pins against their clocks like any
 input, so the chip times them more tightly than the block needs. Timed that way, the models agree with the
-block's netlist within 1.6 ps on every reset port (run 36).
+block's netlist within 1.1 ps on every reset port (run 37's layout).
 
 Port budgets
 ------------
@@ -199,7 +199,7 @@ no chain and are disabled in shift, and no BIST pin reaches a port.
      - Flops per chain
    * - 0 to 7
      - ``core_clk``
-     - 2,592 to 2,594 (2,594, 2,593, 2,594, 2,593, 2,594, 2,593, 2,594, 2,592)
+     - 2,601 to 2,605 (2,604, 2,603, 2,603, 2,603, 2,604, 2,603, 2,605, 2,601)
    * - 8 to 11
      - ``rx_clk0`` to ``rx_clk3``
      - 666
@@ -207,8 +207,8 @@ no chain and are disabled in shift, and no BIST pin reaches a port.
      - ``ring_clk``
      - 251
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,662 flops in all (run 36, matched flop for flop by the
-project's scan shift). Release 1.2's deskew and counter repairs added flops, and each chain's order follows
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, 23,741 flops in all (run 37's layout, matched flop for
+flop by the project's scan shift). Release 1.3's deskew change added flops, and each chain's order follows
 the clock tree's leaves, so a chip-level test program must take this release's chain file
 (``scan_chains.txt``, which the layout flow writes beside its results). In shift,
 ``scan_mode`` and ``scan_en`` are 1, every reset port is held high (released), every clock runs at 25 MHz and
@@ -225,11 +225,11 @@ The block's IR check placed one source at each crossing of a TopMetal2 strap eve
 which gives 590 VDD and 602 VSS feed points (``make power-sources``). The chip's TopMetal2 pitch must be
 150 um or less over the block for those figures to hold.
 
-Static IR drop inside the block is 0.216% on VDD and 0.165% on VSS (run 36, sign-off's IR check with ideal
+Static IR drop inside the block is 0.213% on VDD and 0.190% on VSS (run 37, sign-off's IR check with ideal
 supplies at those feed points). The block was signed off against the specification's 3% per rail. Because
 the drops of the levels add, we take 1% of the 3% as the block's share, which covers its measured drop
 with margin and leaves 2% for the chip's grid and supply down to the TopMetal2 crossings. Power at the
-workload is 135.6 mW at the typical corner (run 36).
+workload is 134.5 mW at the typical corner (run 37).
 
 Routing over the block
 ----------------------
@@ -242,9 +242,9 @@ Fill and density
 ----------------
 
 The block's rows are closed with the kit's plain fill cells, but its GDS carries no metal or active fill.
-The kit's density deck, run on run 36's ECO layout (``make density`` in run 36's build folder, 29 min),
-measures the block alone as follows, so the minimums must
-be met by the chip's fill, which covers the block too.
+The kit's density deck, run on run 37's ECO layout (``make density`` in the scratch build folder that holds
+it, 31 min), measures the block alone as follows, so the minimums must be met by the chip's fill, which
+covers the block too.
 
 .. list-table::
    :header-rows: 1
@@ -259,19 +259,19 @@ be met by the chip's fill, which covers the block too.
      - 19.6%
      - at least 15%
    * - Metal1
-     - 28.8%
+     - 28.9%
      - 35 to 60%
    * - Metal2
-     - 15.8%
+     - 16.0%
      - 35 to 60%
    * - Metal3
-     - 21.2%
+     - 21.1%
      - 35 to 60%
    * - Metal4
-     - 20.0%
+     - 20.2%
      - 35 to 60%
    * - Metal5
-     - 15.7%
+     - 15.5%
      - 35 to 60%
    * - TopMetal1
      - 13.1%
@@ -281,14 +281,15 @@ be met by the chip's fill, which covers the block too.
      - 25 to 70%
 
 The block's timing was signed off without fill, so the chip's fill adds coupling that the block's figures
-do not hold. The worst setup slack of +0.141 ns at slow (run 36) is the margin for it.
+do not hold. The worst setup slack of +0.089 ns at slow (run 37) is the margin for it.
 
 Views check
 -----------
 
-``scripts/views_check.py`` runs at the end of ``make views`` and fails on any item below. ``make views`` in
-run 36's build folder built the views of its layout and the check passed on every item. It failed on run
-34's layout, whose AXI readies' models were 11 to 13 ps optimistic (``runs/036_whole_signoff_5152110.rst``). It failed on a damaged
+``scripts/views_check.py`` runs at the end of ``make views`` and fails on any item below. ``make views``
+built the views of run 37's layout (in a scratch build folder whose ECO DEF is byte for byte run 37's) and
+the check passed on every item. It failed on run 34's layout, whose AXI readies' models were 11 to 13 ps
+optimistic (``runs/036_whole_signoff_5152110.rst``). It failed on a damaged
 Liberty model and on a damaged LEF of those views (run 28), and run 21 saw it fail on a damaged copy of each
 other kind of view (``scripts/README.rst``).
 
@@ -296,20 +297,20 @@ other kind of view (``scripts/README.rst``).
    :header-rows: 1
 
    * - Item
-     - Run 36
+     - Run 37's layout
    * - LEF against the DEF
      - size equal to the die, 771 pins with the DEF's direction, layer and rectangles, obstructions on
        Metal1 to TopMetal1 over the whole die and none on TopMetal2
    * - Liberty against the netlist's port timing, each corner and interface
-     - never more than 4.3 ps optimistic (late clock-to-output of ``ring_out_data[2]`` at typical); the
-       hold of the handshake inputs pessimistic by up to 50.5 ps (``axi_bready`` at slow); the resets within
-       1.6 ps both ways
+     - never more than 2.2 ps optimistic (early clock-to-output of ``dll_dllp_data[0]`` at slow); the
+       hold of the handshake inputs pessimistic by up to 51.1 ps (``axi_bready`` at slow); the resets within
+       1.1 ps both ways
    * - netlist against the signed-off netlist
      - equivalent, register by register, with every input free
    * - SPEF at each corner
-     - 131,900 of 131,900 nets with two or more connections named
+     - 133,255 of 133,255 nets with two or more connections named
    * - GDS cells
-     - one top cell, 333 kit cells identical to the kit's, 22 via cells of the router
+     - one top cell, 333 kit cells identical to the kit's, 21 via cells of the router
    * - SDC of each mode
      - read alone in a fresh session with the netlist and the kit, no message
 
@@ -328,8 +329,8 @@ No run checked the following.
   with flat timing across the chip.
 - The models in the shift mode, and the reset arcs against the block's own bound.
 - The views' SPEF net by net against sign-off's extraction. It comes from the layout flow's extraction,
-  whose totals agree with sign-off's within 2.7% in capacitance and 0.4% in resistance on this layout
-  (run 36, ``make parasitics-compare``), but the block's signed-off figures rest on sign-off's parasitics,
+  whose totals agree with sign-off's within 2.6% in capacitance and 0.4% in resistance on this layout
+  (run 37's layout, ``make parasitics-compare``), but the block's signed-off figures rest on sign-off's parasitics,
   not on these files.
 - The hand-off SDC's reference pins at the fast corner. They are chosen at slow, while sign-off chooses
   one for each corner.

@@ -3,8 +3,190 @@ Releases
 
 Each release of hydroid_rxtl is the signed-off block as the chip team receives it: the views that
 ``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
-repository. Release 1.2 is the current one. Release 1.1 came from commit 96b81e2 (run 33). Release 1.0
-rebuilds from its commit 8d8fe36, as runs 29 and 30 did byte for byte from later commits of its line.
+repository. Release 1.3 is the current one. Release 1.2 came from commit 5152110 (run 36), release 1.1
+from commit 96b81e2 (run 33). Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and 30 did byte for
+byte from later commits of its line.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs the deskew stage's handling of a loss of alignment. The lanes keep the words they have
+queued, an error symbol no longer empties the queues at the next COM, and after a disagreement at the queue
+heads the lanes align on the first ordered set that every lane received whole, also where its markers
+were queued before the disagreement showed. A packet that ends right before the ordered set after an
+error symbol is now reported with its own status, and the TLPs behind the ordered set after a slip are
+taken (``doc/interface.rst``, Receive path). Counter 28 leaves out the disagreements that follow an error
+symbol from the time every lane has started a set after it. The ports, the pins, the outline and every
+other behaviour are those of release 1.2. The twelve bench runs pass unchanged, and the eight runs of the
+extra bench pass on the RTL and on both netlists.
+
+Version
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.3
+   * - Commit
+     - 97f3eb9 (design, constraints and flow). Later commits change documents, ``doc/layout.png`` and
+       ``runs/signoff.csv`` only.
+   * - Sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 97f3eb9 with an empty HOME (run 37,
+       signoff 1.6d, 2 h 41 min with synthesis, layout and the own checks): ``SIGNOFF PASS hydroid_rxtl: 29
+       passed``, the utilization goal included (61.9993% against 62.0%), and the project's clock, Gray bus,
+       SPEF connection, four-state reset and scan shift checks passed
+   * - Release bars
+     - open: ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release`` on run 37's layout in
+       its clone, after run 37 renewed the record, started and not yet read
+   * - Record
+     - ``runs/037_whole_signoff_97f3eb9.rst``; figures in ``runs/signoff.csv``
+   * - Views
+     - ``make views`` on run 37's layout (a scratch build folder whose ECO DEF is byte for byte run 37's),
+       ``VIEWS CHECK PASS`` (``doc/integration.rst``)
+   * - Extra bench on the netlists
+     - ``make gate-runs`` in run 37's clone and build folder: 32 of 32 runs on the synthesized and 32 of 32
+       on the ECO netlist
+   * - CI
+     - not yet run on 97f3eb9 or later commits
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - Deskew stage: each lane closes its word with idle at every COM; a disagreement or an overrun drops
+       each lane's words up to its first marked one and holds the marked heads until all lanes have one;
+       a TS1 or TS2 marks only with whole identifiers; counter 28's quiet time starts once every lane has
+       started a set after an error symbol (97f3eb9)
+     - A CplD that ended right before the SKP ordered set after an error symbol was lost, and after a slip
+       the TLPs behind the next SKP ordered set went unreported until the one after (bench runs
+       ``deskew_tail_symbol``, ``deskew_tail_lost`` and ``deskew_slip``, each failing on release 1.2's RTL
+       on seeds 1 to 8); counter 28 read 15 of 16 on seed 4 of ``realign_symbol`` and ``realign_lost``
+
+Targets
+~~~~~~~
+
+Each target against its measured figure in run 37, and release 1.2's in run 36. Timing is sign-off's, with
+extracted parasitics and 5% OCV. The clock and Gray bus figures come from the project's own reports on
+sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3 (run 37)
+     - Release 1.2 (run 36)
+   * - Die area (goal)
+     - at most 6,970,000 um2
+     - 6,909,810 um2
+     - 6,909,810 um2
+   * - Utilization after the ECO (goal)
+     - at most 62.0%
+     - 61.9993%
+     - 61.90%
+   * - Cell area
+     - none stated
+     - 2.530 mm2
+     - 2.524 mm2
+   * - Setup at slow, ``func`` and ``shift``
+     - no negative slack
+     - +0.089 ns, +1.257 ns
+     - +0.141 ns, +1.152 ns
+   * - Hold at slow, ``func`` and ``shift``
+     - no negative slack
+     - +0.124 ns, +0.342 ns
+     - +0.135 ns, +0.340 ns
+   * - Hold at fast, ``func`` and ``shift``
+     - no negative slack
+     - +0.104 ns, +0.102 ns
+     - +0.086 ns, +0.082 ns
+   * - Recovery, every corner
+     - no negative slack (0.5 ns aimed for)
+     - +2.400 ns (``ring_rst_n``, slow)
+     - +0.589 ns
+   * - Removal, every corner
+     - no negative slack (0.5 ns aimed for)
+     - +0.628 ns (lane 3's reset, fast)
+     - +0.621 ns
+   * - ``core_clk`` insertion and skew, slow
+     - 3.0 ns, 0.6 ns
+     - 2.679 ns, 0.449 ns
+     - 2.804 ns, 0.513 ns
+   * - ``core_clk`` insertion and skew, fast
+     - 3.0 ns, 0.6 ns
+     - 1.270 ns, 0.252 ns
+     - 1.336 ns, 0.292 ns
+   * - ``rx_clkN`` insertion and skew, slow, worst lane
+     - 2.7 ns, 0.5 ns
+     - 2.035 ns, 0.356 ns (lane 2)
+     - 1.880 ns (lane 2), 0.232 ns (lane 3)
+   * - Gray pointer buses, delay and spread, slow, worst bus
+     - 6.0 ns, 1.0 ns
+     - 0.972 ns, 0.493 ns (lane 2 read)
+     - 1.014 ns, 0.614 ns (lane 1 read)
+   * - Static IR drop, VDD and VSS
+     - 3% per rail
+     - 0.213%, 0.190%
+     - 0.216%, 0.165%
+   * - Power, ``workload`` run at typical
+     - none stated
+     - 134.5 mW
+     - 135.6 mW
+   * - Global-route overflow when detailed routing starts
+     - none
+     - 3 edges one track over
+     - 6 edges one track over
+   * - DRC with the kit's deck, LVS, routing
+     - no violation
+     - 0, clean (313,704 instances, 133,451 nets, 771 ports), 0
+     - 0, clean (315,535 instances, 132,105 nets, 771 ports), 0
+   * - A packet right before the ordered set after an error symbol; the TLPs behind the ordered set after
+       a slip
+     - reported with their own status
+     - pass on the RTL and both netlists
+     - not met
+   * - Realignment after a damaged or lost word, electrical idle and L0s exit
+     - the TLPs after the first good ordered set are taken
+     - pass on the RTL and both netlists
+     - pass on the RTL and both netlists
+   * - Two bad DLLPs in one word
+     - counter 7 rises by 2
+     - pass on the RTL and both netlists
+     - pass on the RTL and both netlists
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 98.4% and 97.5% (97.8% and 96.5% by the twelve bench runs); 29 of 30 and 16 of 20
+     - 98.4% and 97.3%; 28 of 30 and 17 of 20
+
+The bench's latency figures (272 and 11 cycles) and the ppm runs are unchanged from release 1.2, and so is the deskew
+queue's peak after a lane restart (21 symbols at -600 ppm, probe).
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. ``README.rst`` lists the weaknesses in full. Against release 1.2:
+
+- The utilization goal is met by 0.0007 points (61.9993%), so a later change that adds cells can break it
+  in the frozen outline.
+- Setup is +0.089 ns against +0.141 ns, on the same write queue path.
+- A slip still garbles the packets up to the next ordered set, and a stray COM at 8 ns of skew fills the
+  other lanes' deskew queues to 27 of 28 symbols before that set lines them up.
+- A set shorter than three symbols, or a damaged one, with data on both sides of its COM in one lane word
+  can leave its marker off the start of a word on one lane, which costs that set (reasoning, no run).
+- The extra bench's eight runs are not among the sign-off command's bench and gate-level items, nor
+  counted at a release, because the bench may list twelve runs; ``make gate-runs`` runs them on both
+  netlists.
+- The mutant check's control group caught 16 of 20, against 17 of 20 in release 1.2. The new survivor
+  (lane 0's ``in_valid`` stuck at 0 in the logic of ``wr_last_com``, ``rx_lane.sv`` line 244) is caught by
+  the bench run ``skp_word_edge`` of commit 28445eb, after this release, on the RTL; no mutant check has run
+  since.
 
 Release 1.2
 -----------

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 36 (runs 13 to 34 wrote earlier layouts'); the sign-off command
+otherwise. ``signoff.csv`` holds the main figures of run 37 (runs 13 to 36 wrote earlier layouts'); the sign-off command
 wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -385,3 +385,14 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,523,654 (cells)
      - ``036_whole_signoff_5152110.rst``
+   * - 37
+     - 97f3eb9
+     - whole sign-off of release 1.3 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv`` renewed; every own
+       check passes, and the views check passes on the same layout
+     - +0.089
+     - 0.00
+     - +0.102 fast (shift)
+     - 3 (last global route)
+     - 0 (router and kit deck)
+     - 2,530,108 (cells)
+     - ``037_whole_signoff_97f3eb9.rst``
