@@ -39,8 +39,9 @@ Version
        passed``, the utilization goal included (61.9993% against 62.0%), and the project's clock, Gray bus,
        SPEF connection, four-state reset and scan shift checks passed
    * - Release bars
-     - open: ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release`` on run 37's layout in
-       its clone, after run 37 renewed the record, started and not yet read
+     - ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release -j 6`` on run 37's layout in
+       its clone, after run 37 renewed the record (60 min): ``SIGNOFF PASS hydroid_rxtl: 30 passed``, the
+       record check comparing 18 of 18 figures, nothing open
    * - Record
      - ``runs/037_whole_signoff_97f3eb9.rst``; figures in ``runs/signoff.csv``
    * - Views
@@ -50,7 +51,9 @@ Version
      - ``make gate-runs`` in run 37's clone and build folder: 32 of 32 runs on the synthesized and 32 of 32
        on the ECO netlist
    * - CI
-     - not yet run on 97f3eb9 or later commits
+     - ``.ci/run`` with an empty HOME passed on a clean clone of 48a5c9b (97f3eb9's design with the bench run
+       ``skp_word_edge`` and documents) in 53 min (exit 0), the floorplan check on the ECO layout and the
+       mutant check included
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,8 +188,8 @@ Nothing stands in ``signoff/pending``. ``README.rst`` lists the weaknesses in fu
   netlists.
 - The mutant check's control group caught 16 of 20, against 17 of 20 in release 1.2. The new survivor
   (lane 0's ``in_valid`` stuck at 0 in the logic of ``wr_last_com``, ``rx_lane.sv`` line 244) is caught by
-  the bench run ``skp_word_edge`` of commit 28445eb, after this release, on the RTL; no mutant check has run
-  since.
+  the bench run ``skp_word_edge`` of commit 28445eb, after this release: CI's mutant check on 48a5c9b caught
+  17 of 20.
 
 Release 1.2
 -----------

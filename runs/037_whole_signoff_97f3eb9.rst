@@ -188,6 +188,12 @@ project's own reports on sign-off's parasitics.
 Views, gate-level runs and other reports
 ----------------------------------------
 
+- Release bars: ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release -j 6`` in run 37's
+  clone with the renewed ``runs/signoff.csv`` (3,595 s): ``SIGNOFF PASS hydroid_rxtl: 30 passed``, the
+  record check comparing 18 of 18 figures.
+- CI (``.ci/run`` with an empty HOME on a clean clone of 48a5c9b, which adds ``skp_word_edge`` and documents
+  to 97f3eb9) passed in 3,155 s. Its mutant check, which counts the extra bench, caught 29 of 30 and 17 of
+  20: survivor 110 is caught there, and 27, 92, 94 and 103 remain.
 - ``make gate-runs`` in run 37's clone and build folder: 32 of 32 runs of the extra bench (its eight runs,
   four start states each) on the synthesized netlist and 32 of 32 on the ECO netlist.
 - In the scratch build folder whose ECO DEF is byte for byte run 37's: ``make views`` ended ``VIEWS CHECK
@@ -203,8 +209,7 @@ Views, gate-level runs and other reports
 Not done
 --------
 
-- The release bars on run 37's layout were started after the run and are not read in this record.
-- CI has not run on 97f3eb9 or a later commit.
 - No placer draw but the default was run, and the taller core was judged only on an earlier form of the
   RTL.
-- ``skp_word_edge`` has not run on the netlists, and no mutant check has run since it was added.
+- ``skp_word_edge`` ran on the netlists alone, outside ``make gate-runs``: 4 of 4 start states on each of
+  run 37's synthesized and ECO netlists (``scripts/gate_runs/run.sh`` with its plusargs).

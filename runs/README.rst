@@ -388,7 +388,7 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
    * - 37
      - 97f3eb9
      - whole sign-off of release 1.3 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv`` renewed; every own
-       check passes, and the views check passes on the same layout
+       check and the views check pass; release bars on the same layout, SIGNOFF PASS
      - +0.089
      - 0.00
      - +0.102 fast (shift)
