@@ -7,12 +7,12 @@ design = "design.json"
 build = "build/hydroid_rxtl"
 variant = "base"
 
-# Runs of the deskew realignment, of DLLP pairs and of SKP ordered sets across a word boundary: the bench may
-# have twelve runs at most
+# Runs of the deskew realignment, of DLLP pairs, of SKP ordered sets across a word boundary or of one or two
+# SKP symbols, and of a slip that fills a deskew queue: the bench may have twelve runs at most
 [[extra_bench]]
 top = "hydroid_rxtl_tb"
 files = ["tb/pcie_pkg.sv", "tb/ref_model.sv", "tb/axi_manager.sv", "tb/cpl_checker.sv", "tb/link_partner.sv", "tb/phy_lane.sv", "tb/ring_driver.sv", "tb/hydroid_rxtl_tb.sv"]
-plusargs = ["+test=realign_symbol", "+test=realign_lost", "+test=realign_idle", "+test=realign_l0s", "+test=dllp_pair", "+test=deskew_tail_symbol", "+test=deskew_tail_lost", "+test=deskew_slip", "+test=skp_word_edge"]
+plusargs = ["+test=realign_symbol", "+test=realign_lost", "+test=realign_idle", "+test=realign_l0s", "+test=dllp_pair", "+test=deskew_tail_symbol", "+test=deskew_tail_lost", "+test=deskew_slip", "+test=skp_word_edge", "+test=skp_two_fast", "+test=skp_one_slow", "+test=slip_fill"]
 
 [files]
 synth = "$build/synth/hydroid_rxtl.v"
