@@ -1,11 +1,12 @@
 // Lane deskew: removes ordered sets from the four lane streams and lines the lanes up again.
 // Each lane's data symbols are packed into words of four in a short queue, and the first data symbol
-// after a SKP ordered set, or after a TS1 or TS2 whose identifiers are whole, carries a marker. Alignment
+// after a SKP ordered set, or after a TS1 or TS2 whose identifiers are whole, marks its word. Alignment
 // is taken when every lane has started its words at a marker, and from then on a word leaves every lane
 // together whenever all lanes hold one. When the markers at the queue heads disagree, or a queue
 // overruns, each lane drops its words up to its next marker and holds it until every lane shows one.
-// Every lane closes its word with idle symbols at each COM, so the markers of an ordered set start a word
-// on every lane even where an error symbol or a stray COM has moved a lane against the others.
+// Every lane closes its word with idle symbols at each COM and starts a new one with the data behind it,
+// so the markers of an ordered set start a word on every lane even where an error symbol or a stray COM
+// has moved a lane against the others.
 module lane_deskew (
   input  logic         clk,
   input  logic         rst_n,
@@ -176,17 +177,19 @@ module lane_deskew (
     parsed_error <= rst_n && (|(symbol_error & ~lane_in_reset));
   end
 
-  // Lane packers and word queues of {marker, symbol}
+  // Lane packers and word queues
   // Every lane starts its first word at its first marker, and every lane carries the same number of
   // data symbols from one marker to the next, so word boundaries stay on the same columns in all lanes.
+  // A queue word holds four symbols and one marker bit, since a marked symbol always starts a word.
   // Six words a lane. After a lane restart at -600 ppm with 8 ns of skew and the longest SKP interval,
   // the other lanes hold up to 21 symbols while the search waits for the restarted lane's marker, and
   // six words with three symbols of residue hold 27.
   localparam int QUEUE_WORDS = 6;
 
-  logic [39:0] residue [0:3];
-  logic [2:0]  residue_count [0:3];
-  logic [39:0] word_queue [0:3][0:QUEUE_WORDS-1];
+  logic [29:0] residue [0:3];
+  logic [1:0]  residue_count [0:3];
+  logic [35:0] word_queue [0:3][0:QUEUE_WORDS-1];
+  logic [QUEUE_WORDS-1:0] word_marked [0:3];
   logic [2:0]  queue_write [0:3];
   logic [2:0]  queue_read [0:3];
   logic [2:0]  queue_count [0:3];
@@ -235,48 +238,57 @@ module lane_deskew (
     end
   end
 
-  // Whole words behind the residue
-  // At a COM the lane fills the rest of its word with idle symbols, so that the first data symbol after
-  // the set starts a word. A residue that is a whole word goes out in the next cycle.
+  // Words out of the packer, up to two a cycle
+  // At a COM the word closes after the symbols ahead of it and is filled with idle symbols, and the
+  // symbols behind the COM start the next word, so the first data symbol after every ordered set starts a
+  // word. With three symbols of residue and two or three ahead of the COM, that makes two words. The
+  // idle fill costs up to three symbol times a set, which a set of COM and one SKP symbol does not give
+  // back, so a run of such sets leaves the extra words in the queues until longer sets arrive.
   logic [3:0]  closing;
-  logic [3:0]  residue_whole;
   logic [69:0] merged [0:3];
   logic [2:0]  merged_count [0:3];
-  logic [3:0]  push;
-  logic [39:0] push_word [0:3];
-  logic [39:0] residue_next [0:3];
-  logic [2:0]  residue_count_next [0:3];
+  logic [2:0]  ahead_count [0:3];
+  logic [1:0]  push_words [0:3];
+  logic [39:0] first_word [0:3];
+  logic [19:0] second_word [0:3];
+  logic [29:0] residue_next [0:3];
+  logic [1:0]  residue_count_next [0:3];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       closing[lane] = |parsed_com[lane];
-      residue_whole[lane] = residue_count[lane][2];
-      merged[lane] = {30'b0, residue[lane]} | ({30'b0, kept[lane]} << (10 * residue_count[lane][1:0]));
-      merged_count[lane] = residue_count[lane][1:0] + kept_count[lane];
-      if (residue_whole[lane] || (closing[lane] && kept_ahead_count[lane] == 3'd0)) begin
-        // The residue leaves as it is, and this cycle's symbols start the next word
-        push[lane] = (residue_count[lane] != 3'd0);
-        push_word[lane] = residue[lane];
-        residue_next[lane] = kept[lane];
-        residue_count_next[lane] = (closing[lane] && kept_ahead_count[lane] != 3'd0) ? 3'd4 : kept_count[lane];
-      end else if (closing[lane]) begin
-        // The word closes after the symbols ahead of the COM. Data behind the COM in the same lane word comes
-        // only from a set shorter than three symbols or a damaged one, and stays in the closed words.
-        push[lane] = 1'b1;
-        push_word[lane] = merged[lane][39:0];
-        residue_next[lane] = {10'b0, merged[lane][69:40]};
-        residue_count_next[lane] = (merged_count[lane] > 3'd4) ? 3'd4 : 3'd0;
+      merged[lane] = {40'b0, residue[lane]} | ({30'b0, kept[lane]} << (10 * residue_count[lane]));
+      merged_count[lane] = 3'(residue_count[lane]) + kept_count[lane];
+      ahead_count[lane] = 3'(residue_count[lane]) + kept_ahead_count[lane];
+      first_word[lane] = merged[lane][39:0];
+      second_word[lane] = merged[lane][59:40];
+      if (closing[lane]) begin
+        for (int t = 1; t < 4; t++) begin
+          if (3'(t) >= ahead_count[lane]) begin
+            first_word[lane][10*t +: 10] = '0;
+          end
+        end
+        if (ahead_count[lane] != 3'd6) begin
+          second_word[lane][19:10] = '0;
+        end
+        push_words[lane] = {ahead_count[lane] > 3'd4, ahead_count[lane] != 3'd0 && ahead_count[lane] <= 3'd4};
+        case (kept_ahead_count[lane][1:0])
+          2'd0: residue_next[lane] = kept[lane][29:0];
+          2'd1: residue_next[lane] = kept[lane][39:10];
+          2'd2: residue_next[lane] = {10'b0, kept[lane][39:20]};
+          default: residue_next[lane] = '0;
+        endcase
+        residue_count_next[lane] = 2'(kept_count[lane] - kept_ahead_count[lane]);
       end else begin
-        push[lane] = merged_count[lane][2];
-        push_word[lane] = merged[lane][39:0];
-        residue_next[lane] = push[lane] ? {10'b0, merged[lane][69:40]} : merged[lane][39:0];
-        residue_count_next[lane] = {1'b0, merged_count[lane][1:0]};
+        push_words[lane] = {1'b0, merged_count[lane][2]};
+        residue_next[lane] = merged_count[lane][2] ? merged[lane][69:40] : merged[lane][29:0];
+        residue_count_next[lane] = merged_count[lane][1:0];
       end
     end
   end
 
   // Queue heads
-  logic [39:0] head [0:3];
+  logic [35:0] head [0:3];
   logic [3:0]  head_marked;
   logic [3:0]  filled;
   logic        heads_agree;
@@ -286,39 +298,31 @@ module lane_deskew (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       head[lane] = word_queue[lane][queue_read[lane]];
-      head_marked[lane] = head[lane][39] || head[lane][29] || head[lane][19] || head[lane][9];
+      head_marked[lane] = word_marked[lane][queue_read[lane]];
       filled[lane] = (queue_count[lane] != 3'd0);
     end
-    heads_agree = 1'b1;
-    for (int t = 0; t < 4; t++) begin
-      for (int lane = 1; lane < 4; lane++) begin
-        if (head[lane][10*t + 9] != head[0][10*t + 9]) begin
-          heads_agree = 1'b0;
-        end
-      end
-    end
+    heads_agree = (head_marked == 4'b0000) || (head_marked == 4'b1111);
     // A word leaves from every lane together
     pop = (&filled) && heads_agree && (aligned || (seeking && (&head_marked)));
     mismatch = aligned && (&filled) && !heads_agree;
   end
 
-  // Words dropped while the lanes seek their markers
-  // A lane whose head has no marker drops every word up to its first marked one. A lane whose head
-  // holds a marker waits for the others, and gives the marker up once its queue is full.
+  // Words dropped
+  // While the lanes seek their markers, a lane whose head has no marker drops every word up to its first
+  // marked one, and a lane whose head holds a marker waits for the others. A full queue drops its oldest
+  // words to take the new ones, which gives a held marker up. While the lanes are aligned the oldest
+  // words lie ahead of any marker still to come, so a slip that stops one lane costs only the words
+  // ahead of the next ordered set.
   logic [2:0] marked_distance [0:3];
   logic [2:0] drop [0:3];
-  logic [3:0] accept;
   logic [3:0] overrun;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [QUEUE_WORDS-1:0] word_marked;
       logic [QUEUE_WORDS-1:0] marked_ahead;
-      for (int k = 0; k < QUEUE_WORDS; k++) begin
-        word_marked[k] = word_queue[lane][k][39] || word_queue[lane][k][29] || word_queue[lane][k][19] ||
-                         word_queue[lane][k][9];
-      end
-      marked_ahead = 6'({word_marked, word_marked} >> queue_read[lane]);
+      logic [2:0] dropped;
+      logic [3:0] total;
+      marked_ahead = 6'({word_marked[lane], word_marked[lane]} >> queue_read[lane]);
       marked_distance[lane] = queue_count[lane];
       for (int i = QUEUE_WORDS - 1; i >= 0; i--) begin
         if (marked_ahead[i] && 3'(i) < queue_count[lane]) begin
@@ -327,23 +331,47 @@ module lane_deskew (
       end
       // The search starts in the cycle of the disagreement, when the other lanes' queues are fullest
       if (pop) begin
-        drop[lane] = 3'd1;
+        dropped = 3'd1;
       end else if ((seeking || mismatch) && !head_marked[lane]) begin
-        drop[lane] = marked_distance[lane];
-      end else if ((seeking || mismatch) && push[lane] && queue_count[lane] == 3'(QUEUE_WORDS)) begin
-        drop[lane] = 3'd1;
+        dropped = marked_distance[lane];
       end else begin
-        drop[lane] = 3'd0;
+        dropped = 3'd0;
       end
-      accept[lane] = push[lane] && (queue_count[lane] != 3'(QUEUE_WORDS) || drop[lane] != 3'd0);
-      overrun[lane] = push[lane] && !accept[lane];
+      total = 4'(queue_count[lane]) + 4'(push_words[lane]) - 4'(dropped);
+      overrun[lane] = (total > 4'(QUEUE_WORDS));
+      drop[lane] = (overrun[lane] && (aligned || seeking)) ? 3'(4'(dropped) + total - 4'(QUEUE_WORDS)) : dropped;
+    end
+  end
+
+  // Two words in a cycle go to neighbouring entries, one even and one odd, so each entry has one source
+  logic [36:0] even_word [0:3];
+  logic [36:0] odd_word [0:3];
+  logic [QUEUE_WORDS-1:0] written [0:3];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [36:0] first;
+      logic [36:0] second;
+      logic [2:0]  next_entry;
+      first = {first_word[lane][9], first_word[lane][38:30], first_word[lane][28:20], first_word[lane][18:10],
+               first_word[lane][8:0]};
+      second = {second_word[lane][9], 18'b0, second_word[lane][18:10], second_word[lane][8:0]};
+      even_word[lane] = queue_write[lane][0] ? second : first;
+      odd_word[lane] = queue_write[lane][0] ? first : second;
+      next_entry = (queue_write[lane] == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_write[lane] + 3'd1;
+      for (int k = 0; k < QUEUE_WORDS; k++) begin
+        written[lane][k] = (push_words[lane] != 2'd0 && queue_write[lane] == 3'(k)) ||
+                           (push_words[lane] == 2'd2 && next_entry == 3'(k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (accept[lane]) begin
-        word_queue[lane][queue_write[lane]] <= push_word[lane];
+      for (int k = 0; k < QUEUE_WORDS; k++) begin
+        if (written[lane][k]) begin
+          {word_marked[lane][k], word_queue[lane][k]} <= (k % 2 == 0) ? even_word[lane] : odd_word[lane];
+        end
       end
     end
   end
@@ -395,6 +423,7 @@ module lane_deskew (
       end
       for (int lane = 0; lane < 4; lane++) begin
         logic [3:0] read_next;
+        logic [3:0] write_next;
         residue[lane] <= residue_next[lane];
         residue_count[lane] <= residue_count_next[lane];
         read_next = 4'(queue_read[lane]) + 4'(drop[lane]);
@@ -402,10 +431,12 @@ module lane_deskew (
           read_next = read_next - 4'(QUEUE_WORDS);
         end
         queue_read[lane] <= read_next[2:0];
-        if (accept[lane]) begin
-          queue_write[lane] <= (queue_write[lane] == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_write[lane] + 3'd1;
+        write_next = 4'(queue_write[lane]) + 4'(push_words[lane]);
+        if (write_next >= 4'(QUEUE_WORDS)) begin
+          write_next = write_next - 4'(QUEUE_WORDS);
         end
-        queue_count[lane] <= queue_count[lane] - drop[lane] + 3'(accept[lane]);
+        queue_write[lane] <= write_next[2:0];
+        queue_count[lane] <= queue_count[lane] - drop[lane] + 3'(push_words[lane]);
       end
     end
   end
@@ -414,7 +445,7 @@ module lane_deskew (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        frame_word[36*t + 9*lane +: 9] <= head[lane][10*t +: 9];
+        frame_word[36*t + 9*lane +: 9] <= head[lane][9*t +: 9];
       end
     end
   end
