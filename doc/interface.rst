@@ -175,9 +175,12 @@ with lanes 600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol
 
 The lanes are aligned once each of them has started its data at the first data symbol after one TS1, TS2
 or SKP ordered set, and ``STATUS[4]`` then reads 1. A TS1 or TS2 counts only if its symbols 6 to 15 all
-carry the TS1 or TS2 identifier. At every COM each lane fills the rest of its four-symbol deskew word with
-logical idle, so the data after every ordered set starts a word on every lane, and the framer sees up to
-three symbol times of idle ahead of the set's place in the stream.
+carry the TS1 or TS2 identifier. At every COM each lane closes its four-symbol deskew word after the
+symbols ahead of the COM and fills the rest with logical idle, and the symbols behind the COM start the
+next word. The data after every ordered set therefore starts a word on every lane, for SKP ordered sets of
+one to five SKP symbols, and the framer sees up to three symbol times of idle ahead of the set's place in
+the stream. A SKP ordered set of COM and one SKP symbol gives back only two symbol times for that fill, so
+a run of such sets can keep a word or two more in the deskew queues until longer sets drain them.
 
 An error symbol does not lose the alignment. The packet it falls in is a framing error (below), and the
 packets before and after it are taken. Alignment is lost in the following cases, each given with the ordered
@@ -193,7 +196,10 @@ set on which the lanes align again:
   queued already or still to come. Markers disagree after a slip that moved one lane against the others,
   such as a word that the PHY drops or repeats, or a COM in place of a data symbol (K28.5 for D28.5),
   which makes its lane take the next 15 symbols as a set. A SKP ordered set that an error symbol damaged on
-  some lanes carries no marker there, and the lanes then align on the next whole one.
+  some lanes carries no marker there, and the lanes then align on the next whole one. A deskew queue that
+  is full when a word arrives drops its oldest word. A slip stops its lane for four cycles, and at 8 ns of
+  skew the earliest lane's queue then fills to its 27 symbols while the lanes are still aligned. The words
+  it drops lie ahead of the next ordered set, so the lanes still align on that set.
 
 Counter 28 counts each such disagreement and overrun, except the disagreements from the time every lane
 has started an ordered set after an error symbol until the lanes next agree on one, since the error symbol
