@@ -1,12 +1,11 @@
 // Lane deskew: removes ordered sets from the four lane streams and lines the lanes up again.
 // Each lane's data symbols are packed into words of four in a short queue, and the first data symbol
-// after a SKP ordered set, or after a TS1 or TS2 whose identifiers are whole, marks its word. Alignment
+// after a SKP ordered set, or after a TS1 or TS2 whose identifiers are whole, carries a marker. Alignment
 // is taken when every lane has started its words at a marker, and from then on a word leaves every lane
 // together whenever all lanes hold one. When the markers at the queue heads disagree, or a queue
 // overruns, each lane drops its words up to its next marker and holds it until every lane shows one.
-// Every lane closes its word with idle symbols at each COM and starts a new one with the data behind it,
-// so the markers of an ordered set start a word on every lane even where an error symbol or a stray COM
-// has moved a lane against the others.
+// Ahead of a marker every lane closes its word with idle symbols, so the markers of an ordered set stand
+// in the same slot on every lane even where an error symbol has moved a lane against the others.
 module lane_deskew (
   input  logic         clk,
   input  logic         rst_n,
@@ -156,6 +155,7 @@ module lane_deskew (
   logic [3:0]   parsed_data [0:3];
   logic [3:0]   parsed_marker [0:3];
   logic [3:0]   parsed_com [0:3];
+  logic [3:0]   parsed_set_end;
   logic         parsed_error;
 
   always_ff @(posedge clk) begin
@@ -168,10 +168,12 @@ module lane_deskew (
         parsed_data[lane] <= '0;
         parsed_marker[lane] <= '0;
         parsed_com[lane] <= '0;
+        parsed_set_end[lane] <= 1'b0;
       end else begin
         parsed_data[lane] <= symbol_data[lane];
         parsed_marker[lane] <= symbol_marker[lane];
         parsed_com[lane] <= symbol_com_at[lane];
+        parsed_set_end[lane] <= marker_pending_next[lane];
       end
     end
     parsed_error <= rst_n && (|(symbol_error & ~lane_in_reset));
@@ -180,7 +182,7 @@ module lane_deskew (
   // Lane packers and word queues
   // Every lane starts its first word at its first marker, and every lane carries the same number of
   // data symbols from one marker to the next, so word boundaries stay on the same columns in all lanes.
-  // A queue word holds four symbols and one marker bit, since a marked symbol always starts a word.
+  // A marker stands in symbol 0 or 1 of its word, so a queue word keeps a marker bit for those two.
   // Six words a lane. After a lane restart at -600 ppm with 8 ns of skew and the longest SKP interval,
   // the other lanes hold up to 21 symbols while the search waits for the restarted lane's marker, and
   // six words with three symbols of residue hold 27.
@@ -188,8 +190,7 @@ module lane_deskew (
 
   logic [29:0] residue [0:3];
   logic [1:0]  residue_count [0:3];
-  logic [35:0] word_queue [0:3][0:QUEUE_WORDS-1];
-  logic [QUEUE_WORDS-1:0] word_marked [0:3];
+  logic [37:0] word_queue [0:3][0:QUEUE_WORDS-1];
   logic [2:0]  queue_write [0:3];
   logic [2:0]  queue_read [0:3];
   logic [2:0]  queue_count [0:3];
@@ -199,26 +200,28 @@ module lane_deskew (
   logic        resync;
   logic [3:0]  lanes_started;
   logic        quiet;
+  logic        fill_every;
 
   // Symbols kept this cycle, packed to the front
   // While the search runs, a lane keeps nothing until its first marker
   logic [39:0] kept [0:3];
   logic [2:0]  kept_count [0:3];
   logic [2:0]  kept_ahead_count [0:3];
+  logic [3:0]  marker_inside;
   logic [3:0]  armed_next;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic taking;
-      logic com_seen;
+      logic marker_seen;
       taking = aligned || armed[lane];
-      com_seen = 1'b0;
+      marker_seen = 1'b0;
       kept[lane] = '0;
       kept_count[lane] = '0;
       kept_ahead_count[lane] = '0;
       for (int j = 0; j < 4; j++) begin
         taking = taking || parsed_marker[lane][j];
-        com_seen = com_seen || parsed_com[lane][j];
+        marker_seen = marker_seen || parsed_marker[lane][j];
         // Written by place with constant selects, since a variable part-select on the left reads
         // differently in some frontends
         if (parsed_data[lane][j] && taking) begin
@@ -229,56 +232,55 @@ module lane_deskew (
             default: kept[lane][39:30] = {parsed_marker[lane][j], parsed_word[36*lane + 9*j +: 9]};
           endcase
           kept_count[lane] = kept_count[lane] + 3'd1;
-          if (!com_seen) begin
+          if (!marker_seen) begin
             kept_ahead_count[lane] = kept_ahead_count[lane] + 3'd1;
           end
         end
       end
+      // A marker in symbol 0 follows a set that ended the last word, which closed there
+      marker_inside[lane] = |parsed_marker[lane][3:1];
       armed_next[lane] = armed[lane] || (|parsed_marker[lane]);
     end
   end
 
-  // Words out of the packer, up to two a cycle
-  // At a COM the word closes after the symbols ahead of it and is filled with idle symbols, and the
-  // symbols behind the COM start the next word, so the first data symbol after every ordered set starts a
-  // word. With three symbols of residue and two or three ahead of the COM, that makes two words. The
-  // idle fill costs up to three symbol times a set, which a set of COM and one SKP symbol does not give
-  // back, so a run of such sets leaves the extra words in the queues until longer sets arrive.
+  // Words out of the packer
+  // Ahead of each marker the lane closes its word with idle symbols, so the marked symbol starts a word,
+  // either before the marker or where a set ends its lane word. Idle fill of three symbols costs more than
+  // a SKP ordered set of COM and one SKP gives back, and sets that keep one distance would then fill the
+  // queues, so three are filled only while an error symbol may have moved a lane. Otherwise the lanes'
+  // columns agree already and the marker keeps its slot on every lane. Five symbols ahead of a set that
+  // ends the lane word make two words in one cycle.
   logic [3:0]  closing;
   logic [69:0] merged [0:3];
   logic [2:0]  merged_count [0:3];
   logic [2:0]  ahead_count [0:3];
   logic [1:0]  push_words [0:3];
   logic [39:0] first_word [0:3];
-  logic [19:0] second_word [0:3];
+  logic [9:0]  second_word [0:3];
   logic [29:0] residue_next [0:3];
   logic [1:0]  residue_count_next [0:3];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      closing[lane] = |parsed_com[lane];
+      logic long_fill;
       merged[lane] = {40'b0, residue[lane]} | ({30'b0, kept[lane]} << (10 * residue_count[lane]));
       merged_count[lane] = 3'(residue_count[lane]) + kept_count[lane];
-      ahead_count[lane] = 3'(residue_count[lane]) + kept_ahead_count[lane];
+      ahead_count[lane] = 3'(residue_count[lane]) + (marker_inside[lane] ? kept_ahead_count[lane] : kept_count[lane]);
+      long_fill = (ahead_count[lane] == 3'd1) || (ahead_count[lane] == 3'd5);
+      closing[lane] = (marker_inside[lane] || parsed_set_end[lane]) && ahead_count[lane] != 3'd0 &&
+                      ahead_count[lane] != 3'd4 && (fill_every || !long_fill);
       first_word[lane] = merged[lane][39:0];
-      second_word[lane] = merged[lane][59:40];
+      second_word[lane] = merged[lane][49:40];
       if (closing[lane]) begin
         for (int t = 1; t < 4; t++) begin
           if (3'(t) >= ahead_count[lane]) begin
             first_word[lane][10*t +: 10] = '0;
           end
         end
-        if (ahead_count[lane] != 3'd6) begin
-          second_word[lane][19:10] = '0;
-        end
-        push_words[lane] = {ahead_count[lane] > 3'd4, ahead_count[lane] != 3'd0 && ahead_count[lane] <= 3'd4};
-        case (kept_ahead_count[lane][1:0])
-          2'd0: residue_next[lane] = kept[lane][29:0];
-          2'd1: residue_next[lane] = kept[lane][39:10];
-          2'd2: residue_next[lane] = {10'b0, kept[lane][39:20]};
-          default: residue_next[lane] = '0;
-        endcase
-        residue_count_next[lane] = 2'(kept_count[lane] - kept_ahead_count[lane]);
+        push_words[lane] = (ahead_count[lane] == 3'd5) ? 2'd2 : 2'd1;
+        residue_next[lane] = (marker_inside[lane] && kept_ahead_count[lane] == 3'd0) ? kept[lane][29:0] :
+                             (marker_inside[lane] ? kept[lane][39:10] : 30'b0);
+        residue_count_next[lane] = marker_inside[lane] ? 2'(kept_count[lane] - kept_ahead_count[lane]) : 2'd0;
       end else begin
         push_words[lane] = {1'b0, merged_count[lane][2]};
         residue_next[lane] = merged_count[lane][2] ? merged[lane][69:40] : merged[lane][29:0];
@@ -288,7 +290,7 @@ module lane_deskew (
   end
 
   // Queue heads
-  logic [35:0] head [0:3];
+  logic [37:0] head [0:3];
   logic [3:0]  head_marked;
   logic [3:0]  filled;
   logic        heads_agree;
@@ -298,10 +300,15 @@ module lane_deskew (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       head[lane] = word_queue[lane][queue_read[lane]];
-      head_marked[lane] = word_marked[lane][queue_read[lane]];
+      head_marked[lane] = head[lane][37] || head[lane][36];
       filled[lane] = (queue_count[lane] != 3'd0);
     end
-    heads_agree = (head_marked == 4'b0000) || (head_marked == 4'b1111);
+    heads_agree = 1'b1;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (head[lane][37:36] != head[0][37:36]) begin
+        heads_agree = 1'b0;
+      end
+    end
     // A word leaves from every lane together
     pop = (&filled) && heads_agree && (aligned || (seeking && (&head_marked)));
     mismatch = aligned && (&filled) && !heads_agree;
@@ -319,10 +326,14 @@ module lane_deskew (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      logic [QUEUE_WORDS-1:0] word_marked;
       logic [QUEUE_WORDS-1:0] marked_ahead;
       logic [2:0] dropped;
       logic [3:0] total;
-      marked_ahead = 6'({word_marked[lane], word_marked[lane]} >> queue_read[lane]);
+      for (int k = 0; k < QUEUE_WORDS; k++) begin
+        word_marked[k] = word_queue[lane][k][37] || word_queue[lane][k][36];
+      end
+      marked_ahead = 6'({word_marked, word_marked} >> queue_read[lane]);
       marked_distance[lane] = queue_count[lane];
       for (int i = QUEUE_WORDS - 1; i >= 0; i--) begin
         if (marked_ahead[i] && 3'(i) < queue_count[lane]) begin
@@ -344,18 +355,18 @@ module lane_deskew (
   end
 
   // Two words in a cycle go to neighbouring entries, one even and one odd, so each entry has one source
-  logic [36:0] even_word [0:3];
-  logic [36:0] odd_word [0:3];
+  logic [37:0] even_word [0:3];
+  logic [37:0] odd_word [0:3];
   logic [QUEUE_WORDS-1:0] written [0:3];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [36:0] first;
-      logic [36:0] second;
+      logic [37:0] first;
+      logic [37:0] second;
       logic [2:0]  next_entry;
-      first = {first_word[lane][9], first_word[lane][38:30], first_word[lane][28:20], first_word[lane][18:10],
-               first_word[lane][8:0]};
-      second = {second_word[lane][9], 18'b0, second_word[lane][18:10], second_word[lane][8:0]};
+      first = {first_word[lane][19], first_word[lane][9], first_word[lane][38:30], first_word[lane][28:20],
+               first_word[lane][18:10], first_word[lane][8:0]};
+      second = {1'b0, second_word[lane][9], 27'b0, second_word[lane][8:0]};
       even_word[lane] = queue_write[lane][0] ? second : first;
       odd_word[lane] = queue_write[lane][0] ? first : second;
       next_entry = (queue_write[lane] == 3'(QUEUE_WORDS - 1)) ? 3'd0 : queue_write[lane] + 3'd1;
@@ -370,7 +381,7 @@ module lane_deskew (
     for (int lane = 0; lane < 4; lane++) begin
       for (int k = 0; k < QUEUE_WORDS; k++) begin
         if (written[lane][k]) begin
-          {word_marked[lane][k], word_queue[lane][k]} <= (k % 2 == 0) ? even_word[lane] : odd_word[lane];
+          word_queue[lane][k] <= (k % 2 == 0) ? even_word[lane] : odd_word[lane];
         end
       end
     end
@@ -385,6 +396,7 @@ module lane_deskew (
   logic clear;
 
   assign lose = mismatch || (aligned && (|overrun));
+  assign fill_every = (!aligned && !seeking) || resync || quiet;
   assign sets_started = resync && (&(lanes_started | symbol_com));
   assign clear = (|lane_in_reset) || (&lane_idle) || (!aligned && !seeking && (|overrun));
 
@@ -442,10 +454,16 @@ module lane_deskew (
   end
 
   // Output word, symbol 4t + lane at symbol time t
+  // A search that ends on markers in symbol 1 leaves out symbol 0, which came before the set and after the
+  // words that the search dropped.
+  logic head_behind;
+
+  assign head_behind = seeking && head[0][37];
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        frame_word[36*t + 9*lane +: 9] <= head[lane][9*t +: 9];
+        frame_word[36*t + 9*lane +: 9] <= (t == 0 && head_behind) ? 9'h000 : head[lane][9*t +: 9];
       end
     end
   end
