@@ -175,12 +175,15 @@ with lanes 600 ppm fast or slow and SKP ordered sets every 1,180 to 1,538 symbol
 
 The lanes are aligned once each of them has started its data at the first data symbol after one TS1, TS2
 or SKP ordered set, and ``STATUS[4]`` then reads 1. A TS1 or TS2 counts only if its symbols 6 to 15 all
-carry the TS1 or TS2 identifier. At every COM each lane closes its four-symbol deskew word after the
-symbols ahead of the COM and fills the rest with logical idle, and the symbols behind the COM start the
-next word. The data after every ordered set therefore starts a word on every lane, for SKP ordered sets of
-one to five SKP symbols, and the framer sees up to three symbol times of idle ahead of the set's place in
-the stream. A SKP ordered set of COM and one SKP symbol gives back only two symbol times for that fill, so
-a run of such sets can keep a word or two more in the deskew queues until longer sets drain them.
+carry the TS1 or TS2 identifier. Ahead of the first data symbol after a SKP ordered set or a TS1 or TS2,
+each lane closes its four-symbol deskew word and fills the rest with logical idle, so that this symbol
+starts a word on every lane, for SKP ordered sets of one to five SKP symbols. The framer then sees up to
+two symbol times of idle ahead of the set's place in the stream. Where three would be needed, the data runs
+on in its word, and the first symbol after the set takes the same place in its word on every lane, because
+the lanes carry the same data between sets. That keeps the fill within the two symbol times that the
+shortest SKP ordered set, COM and one SKP symbol, gives back. After an error symbol, until the lanes next
+agree on a set, the lanes fill three symbols too, so that the data after the next set starts a word on
+every lane whatever the error did to one of them.
 
 An error symbol does not lose the alignment. The packet it falls in is a framing error (below), and the
 packets before and after it are taken. Alignment is lost in the following cases, each given with the ordered

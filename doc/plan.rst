@@ -77,9 +77,11 @@ The deskew stage removes ordered sets symbol by symbol, aligns the four lanes on
 ordered sets, absorbs up to 8 ns (one word) of lane skew plus the buffers' slips, and hands 16 symbols a
 cycle to the framer. A lane's word that arrives without valid enters its buffer as four error symbols, so
 a damaged or lost word never changes the lane's symbol count, and an error symbol leaves the alignment as
-it is. Each lane closes its deskew word with idle symbols after the symbols ahead of every COM and starts
-the next word with the symbols behind it, so that the first data symbol after a set, which carries the
-lane's marker, starts a word on every lane whatever moved a lane and however short the set. When the markers
+it is. Each lane closes its deskew word with idle symbols ahead of its marker, the first data symbol
+after a set, so that the marker starts a word on every lane, where that takes up to two idle symbols. A
+marker that would need three keeps its place in the word, which is the same on every lane while the lanes
+carry the same data, and after an error symbol, until the lanes next agree on a set, three are filled too,
+so that the next set lines up a lane that the error moved. When the markers
 at the queue heads disagree, each lane drops its words up to its first marked one and holds it until every
 lane holds one. The markers of the first set that every lane received whole then line the lanes up again,
 even when they were queued before the disagreement was seen, and no word that the lanes queued ahead of
@@ -88,21 +90,21 @@ place of a data symbol, after which its lane takes 16 symbols as a set, sets no 
 every lane drops the alignment once the buffers have run dry, and the training sets or the SKP ordered set
 of an L0s exit align the lanes again.
 
-Each lane's deskew queue holds six words and up to three symbols of residue, 27 symbols in all. A word
-carries one marker bit, since a marked symbol always starts a word. Where the residue and the symbols ahead
-of a COM make more than one word, both words enter the queue in the same cycle, at neighbouring entries, one
-even and one odd, so that each entry keeps a single source. The idle fill at a COM costs up to three symbol
-times, and a SKP ordered set of COM and one SKP symbol gives back two, so a run of such sets leaves extra
-words in the queues until longer sets come. In the bench's runs of such sets at 600 ppm with 8 ns of skew
-the queues held at most 12 symbols (bench ``skp_two_fast`` and ``skp_one_slow`` with a probe of the queue
-fill).
+Each lane's deskew queue holds six words and up to three symbols of residue, 27 symbols in all. A
+marker stands in symbol 0 or 1 of its word, so a queue word keeps two marker bits. The idle fill is held to
+two symbols because a SKP ordered set of COM and one SKP symbol, which a link partner that sends two leaves
+after an elastic buffer's drop, gives back only two symbol times. A fill of three at every such set would
+add a symbol a set, so a partner that keeps one distance between its sets would overrun the queues within
+a few dozen sets. The fill of three after an error symbol lasts one or two sets. Five symbols ahead of a set
+that ends the lane word then make two words in one cycle, which enter the queue at neighbouring entries,
+one even and one odd, so that each entry keeps a single source.
 
 The deepest need after a lane restart comes at -600 ppm. The running lanes then sit near the low end of
 their buffers' band, because they only insert SKP symbols, while the restarted lane starts reading at six
 words and trails them by the difference on top of the skew. Until its marker arrives the other lanes keep
 every symbol after theirs. With 8 ns of skew and SKP ordered sets at the longest interval they held up to
-21 symbols (run 25, and again on the RTL of commit 93a7f13, bench ``ppm_slow`` with the probe), so the
-margin is 6 symbols. At +600 ppm the peak was 16. The bench restarts the latest lane with a word of extra
+21 symbols (run 25, and again on the RTL of commit fdd092c, bench ``ppm_slow`` with the probe), so the
+margin is 6 symbols. At +600 ppm the peak was 15 (16 in run 25). The bench restarts the latest lane with a word of extra
 delay as well, which overflows a queue with less than a word to spare.
 
 A COM in place of a data symbol costs its lane 16 symbols, and the lane delivers no word for four cycles.
