@@ -185,9 +185,14 @@ shortest SKP ordered set, COM and one SKP symbol, gives back. After an error sym
 agree on a set, the lanes fill three symbols too, so that the data after the next set starts a word on
 every lane whatever the error did to one of them.
 
-An error symbol does not lose the alignment. The packet it falls in is a framing error (below), and the
-packets before and after it are taken. Alignment is lost in the following cases, each given with the ordered
-set on which the lanes align again:
+An error symbol does not lose the alignment, except in one case. Where it reaches the lanes while some of
+them have passed the next set's marker and others have not, and that marker needs three symbols of fill,
+the lanes decide differently at that set and align again on the set after it. With 7 symbols of lane
+skew that takes an error symbol up to 8 symbol times ahead of the set's COM.
+
+The packet that an error symbol falls in is a framing error (below), and the packets before and after it
+are taken. Alignment is lost in the following cases, each given with the ordered set on which the lanes
+align again:
 
 - a lane restart (``rx_rst_nN``), the next TS1, TS2 or SKP ordered set;
 - electrical idle on every lane, once every lane's elastic buffer has run dry, so that ``STATUS[4]`` reads

@@ -81,7 +81,8 @@ it is. Each lane closes its deskew word with idle symbols ahead of its marker, t
 after a set, so that the marker starts a word on every lane, where that takes up to two idle symbols. A
 marker that would need three keeps its place in the word, which is the same on every lane while the lanes
 carry the same data, and after an error symbol, until the lanes next agree on a set, three are filled too,
-so that the next set lines up a lane that the error moved. When the markers
+so that the next set lines up a lane that the error moved. An error symbol that reaches the lanes on both
+sides of such a marker costs that set. When the markers
 at the queue heads disagree, each lane drops its words up to its first marked one and holds it until every
 lane holds one. The markers of the first set that every lane received whole then line the lanes up again,
 even when they were queued before the disagreement was seen, and no word that the lanes queued ahead of
