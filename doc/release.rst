@@ -3,9 +3,80 @@ Releases
 
 Each release of hydroid_rxtl is the signed-off block as the chip team receives it: the views that
 ``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
-repository. Release 1.3 is the current one. Release 1.2 came from commit 5152110 (run 36), release 1.1
+repository. Release 1.3 is the current one. Commit fdd092c (run 39) is a candidate for release 1.4 and is
+not released, since the project's clock report fails on its layout. Release 1.2 came from commit 5152110 (run 36), release 1.1
 from commit 96b81e2 (run 33). Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and 30 did byte for
 byte from later commits of its line.
+
+Candidate for release 1.4 (not released)
+----------------------------------------
+
+Commit fdd092c repairs the deskew stage for short SKP ordered sets and for a slip at the interface's full
+skew. A SKP ordered set of COM and one or two SKP symbols, as a link partner that sends two leaves after an
+elastic buffer's drop, no longer moves a lane's columns or its marker, and a slip on the latest lane at 8 ns
+of skew, which fills the earliest lane's deskew queue while the lanes are still aligned, no longer costs
+the ordered set after it (``doc/interface.rst``, Receive path). A lane closes its word ahead of each
+marker, with at most two symbols of idle while the lanes are aligned, and a full deskew queue drops its
+oldest word. The ports, the pins and the outline are those of release 1.3.
+
+Its layout is not released: the project's clock report reads 0.614 ns of ``core_clk`` skew at slow against
+the 0.6 ns limit (run 39). Everything else below passed on that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - fdd092c (design, constraints and flow). Later commits change documents, the deskew probe and
+       ``runs/signoff.csv`` only.
+   * - Sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of fdd092c with an empty HOME (run 39,
+       signoff 1.6d, 96 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, the utilization goal included
+       (61.85% against 62.0%). ``make signoff`` then stopped at the project's clock report (``core_clk``
+       skew 0.614 ns at slow, in ``func`` and ``shift``). The Gray bus report, the SPEF connection check,
+       the four-state reset check and the scan shift passed on the same layout and parasitics
+   * - Release bars
+     - ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release -j 6`` on run 39's layout in
+       its clone, after run 39 renewed the record: still running when this page was written
+   * - Record
+     - ``runs/039_whole_signoff_fdd092c.rst``; figures in ``runs/signoff.csv``
+   * - Views
+     - ``make views`` on run 39's layout (a scratch build folder whose ECO DEF is byte for byte run 39's),
+       ``VIEWS CHECK PASS``
+   * - Extra bench on the netlists
+     - ``make gate-runs`` in the same scratch build folder: 48 of 48 runs on the synthesized and 48 of 48
+       on the ECO netlist, both byte for byte run 39's
+   * - CI
+     - ``.ci/run`` with an empty HOME passed on a clean clone of fdd092c in 2,097 s (exit 0), the
+       floorplan check on the ECO layout (61.85%) and the mutant check (29 of 30, 17 of 20) included
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from release 1.3
+     - Why
+   * - Deskew stage: a lane closes its word ahead of each marker, with at most two symbols of idle while
+       the lanes are aligned and whatever the word needs from an error symbol until they next agree on a
+       set; a queue word keeps marker bits for symbols 0 and 1; a full queue drops its oldest word
+       (93a7f13, fdd092c)
+     - With SKP ordered sets of two symbols, a lane word with data on both sides of a COM put the marker
+       off the start of a word or moved that lane's columns by three symbols (bench ``skp_two_fast`` and
+       ``skp_one_slow``), and a slip at 8 ns of skew overran the earliest lane's queue before the markers
+       disagreed and lost the word after its marker (``slip_fill``). Each run fails on release 1.3's RTL on
+       seeds 1 to 8. A close at every COM, as 93a7f13 first made it, ran the queues over where every set
+       of two symbols needed three symbols of idle (the held halves of the two SKP runs, commit 092f479)
+
+Figures against release 1.3's are in ``README.rst`` and the run record. Open against release 1.3:
+
+- The clock report's ``core_clk`` skew, 0.614 ns against 0.6 ns, with the pending store's SRAM clock pins
+  earliest and bank 2's read data registers latest.
+- An error symbol that reaches the lanes while some have passed the next set's marker and others have
+  not, where that marker needs three symbols of idle, costs that set, which release 1.3 did not (a scratch
+  bench of the deskew stage alone, 7 symbols of skew, errors 1 to 8 symbol times ahead of the COM).
+- A lane word with two ordered sets and data between them closes one word only (reasoning, no run).
+- A slip at 8 ns of skew fills the earliest lane's deskew queue to its 27 symbols, and the queue then drops
+  its oldest words, which lie ahead of the next ordered set (``slip_fill`` with the probe).
 
 Release 1.3
 -----------

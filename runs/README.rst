@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 37 (runs 13 to 36 wrote earlier layouts'); the sign-off command
+otherwise. ``signoff.csv`` holds the main figures of run 39 (runs 13 to 37 wrote earlier layouts'); the sign-off command
 wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -396,3 +396,25 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,530,108 (cells)
      - ``037_whole_signoff_97f3eb9.rst``
+   * - 38
+     - 93a7f13
+     - whole sign-off, stopped 14 minutes in: a constant SKP distance overran that RTL's deskew queues
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``039_whole_signoff_fdd092c.rst``
+   * - 39
+     - fdd092c
+     - whole sign-off of the candidate for release 1.4 (ECO layout), SIGNOFF PASS, ``runs/signoff.csv``
+       renewed; the project's clock report fails (``core_clk`` skew 0.614 ns), the other own checks and the
+       views check pass
+     - +0.486
+     - 0.00
+     - +0.074 fast (func)
+     - 2 (last global route)
+     - 0 (router and kit deck)
+     - 2,520,178 (cells)
+     - ``039_whole_signoff_fdd092c.rst``
