@@ -30,6 +30,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # before the ECO delays the gate's clock; the limit is 0.5 and sign-off's extraction read up to 0.03
 # more than the flow's own.
 export SKEW_TRIM ?= 0.38
+# Lead of an SRAM's clock pins on core_clk's latest register, in ns at slow, above which a buffer goes ahead of them
+export MACRO_SKEW_TRIM ?= 0.52
 # Removal slack in ns that the ECO leaves at every reset pin at fast: the target is 0.5, and the margin
 # covers the gap between its extraction and sign-off's
 export REMOVAL_MARGIN ?= 0.6

@@ -155,6 +155,64 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "Skew trim: $trimmed buffers"
 
+# Macro clock trim on core_clk
+# The tree builder puts the SRAMs on branches of their own. In run 39 the pending store's SRAM clock
+# pins came 0.614 ns ahead of the latest register at slow on sign-off's parasitics, against a skew
+# limit of 0.6, while every register lay within 0.49 ns of it. An SRAM whose clock pins lead the
+# latest core_clk register by more than MACRO_SKEW_TRIM ns gets a buffer ahead of them, for up to
+# four rounds. Setup and hold are repaired after it.
+set macro_trimmed 0
+for {set round 0} {$round < 4} {incr round} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    if {![get_property [get_cells -of_objects $pin] is_memory]} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set loads {}
+    set first_pin NULL
+    set earliest $latest
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set clocks [lmap item [get_property $pin clocks] { get_name $item }]
+      if {"core_clk" ni $clocks} {
+        continue
+      }
+      lappend loads $pin
+      if {$first_pin eq "NULL"} {
+        set first_pin $iterm
+      }
+      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+    if {![llength $loads] || $latest - $earliest <= $::env(MACRO_SKEW_TRIM)} {
+      continue
+    }
+    set box [$first_pin getBBox]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {[$box xMin] / $::um}] [expr {[$box yMin] / $::um}]] \
+      -buffer_name macro_trim$macro_trimmed -net_name macro_trim${macro_trimmed}_net]
+    set_dont_touch $buffer
+    set new [sta::sta_to_db_inst $buffer]
+    [[$new findITerm X] getNet] setSigType CLOCK
+    puts [format "Macro trim: %s led core_clk's latest register by %.3f ns" [$inst getName] \
+      [expr {$latest - $earliest}]]
+    incr added
+    incr macro_trimmed
+  }
+  if {!$added} {
+    break
+  }
+}
+puts "Macro trim: $macro_trimmed buffers"
+
 # Clock slew
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner, about 0.24 ns at slow. In
 # run 12 a leaf buffer of the tree (sg13g2_buf_1) stood 260 um from its only register, whose clock
