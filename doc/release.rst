@@ -3,9 +3,9 @@ Releases
 
 Each release of hydroid_rxtl is the signed-off block as the chip team receives it: the views that
 ``make views`` writes from the ECO layout (``doc/integration.rst``), built from one commit of this
-repository. Release 1.3 is the current one. Commit fdd092c (run 39) is a candidate for release 1.4 and is
-not released, since the project's clock report fails on its layout. Release 1.2 came from commit 5152110 (run 36), release 1.1
-from commit 96b81e2 (run 33). Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and 30 did byte for
+repository. Release 1.3 is the current one. Commit 6777e3e (run 40) is the candidate for release 1.4 and
+is not released, since the release bars have not run on its layout. Release 1.2 came from commit 5152110
+(run 36), release 1.1 from commit 96b81e2 (run 33). Release 1.0 rebuilds from its commit 8d8fe36, as runs 29 and 30 did byte for
 byte from later commits of its line.
 
 Candidate for release 1.4 (not released)
@@ -19,8 +19,10 @@ the ordered set after it (``doc/interface.rst``, Receive path). A lane closes it
 marker, with at most two symbols of idle while the lanes are aligned, and a full deskew queue drops its
 oldest word. The ports, the pins and the outline are those of release 1.3.
 
-Its layout is not released: the project's clock report reads 0.614 ns of ``core_clk`` skew at slow against
-the 0.6 ns limit (run 39). Everything else below passed on that layout.
+Commit 6777e3e adds the ECO stage's buffer ahead of the clock pins of an SRAM that leads ``core_clk``'s
+latest register by over 0.52 ns. Run 39's layout of fdd092c failed the project's clock report (0.614 ns of
+skew against 0.6 ns), and run 40's layout of 6777e3e passes it (0.514 ns). The release bars have not run on
+run 40's layout, so the candidate is not released.
 
 .. list-table::
    :header-rows: 1
@@ -28,28 +30,28 @@ the 0.6 ns limit (run 39). Everything else below passed on that layout.
    * - Item
      - Value
    * - Commit
-     - fdd092c (design, constraints and flow). Later commits change documents, the deskew probe and
+     - 6777e3e (design, constraints and flow; the design is fdd092c's). Later commits change documents and
        ``runs/signoff.csv`` only.
    * - Sign-off
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of fdd092c with an empty HOME (run 39,
-       signoff 1.6d, 96 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, the utilization goal included
-       (61.85% against 62.0%). ``make signoff`` then stopped at the project's clock report (``core_clk``
-       skew 0.614 ns at slow, in ``func`` and ``shift``). The Gray bus report, the SPEF connection check,
-       the four-state reset check and the scan shift passed on the same layout and parasitics
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 6777e3e with an empty HOME (run 40,
+       signoff 1.6d, 103 min): ``SIGNOFF PASS hydroid_rxtl: 29 passed``, the utilization goal included
+       (61.855% against 62.0%), and the project's clock, Gray bus, SPEF connection, four-state reset and
+       scan shift checks all passed
    * - Release bars
-     - ``signoff run signoff/hydroid_rxtl_layout.toml -D variant=eco --release -j 6`` on run 39's layout in
-       its clone, after run 39 renewed the record: still running when this page was written
+     - not run on run 40's layout; on run 39's layout they were stopped once 6777e3e came
    * - Record
-     - ``runs/039_whole_signoff_fdd092c.rst``; figures in ``runs/signoff.csv``
+     - ``runs/040_whole_signoff_6777e3e.rst`` and ``runs/039_whole_signoff_fdd092c.rst``; figures in
+       ``runs/signoff.csv``
    * - Views
-     - ``make views`` on run 39's layout (a scratch build folder whose ECO DEF is byte for byte run 39's),
+     - ``make views`` on run 40's layout (a scratch build folder whose ECO DEF is byte for byte run 40's),
        ``VIEWS CHECK PASS``
    * - Extra bench on the netlists
      - ``make gate-runs`` in the same scratch build folder: 48 of 48 runs on the synthesized and 48 of 48
-       on the ECO netlist, both byte for byte run 39's
+       on the ECO netlist, both byte for byte run 40's
    * - CI
-     - ``.ci/run`` with an empty HOME passed on a clean clone of fdd092c in 2,097 s (exit 0), the
-       floorplan check on the ECO layout (61.85%) and the mutant check (29 of 30, 17 of 20) included
+     - ``.ci/run`` with an empty HOME passed on clean clones of fdd092c (2,097 s) and 6777e3e (1,782 s),
+       exit 0, the floorplan check on the ECO layout (61.85%) and the mutant check (29 of 30, 17 of 20)
+       included
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +71,7 @@ the 0.6 ns limit (run 39). Everything else below passed on that layout.
 
 Figures against release 1.3's are in ``README.rst`` and the run record. Open against release 1.3:
 
-- The clock report's ``core_clk`` skew, 0.614 ns against 0.6 ns, with the pending store's SRAM clock pins
-  earliest and bank 2's read data registers latest.
+- The release bars, not run on run 40's layout.
 - An error symbol that reaches the lanes while some have passed the next set's marker and others have
   not, where that marker needs three symbols of idle, costs that set, which release 1.3 did not (a scratch
   bench of the deskew stage alone, 7 symbols of skew, errors 1 to 8 symbol times ahead of the COM).

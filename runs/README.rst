@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner in ``func`` unless a record says
-otherwise. ``signoff.csv`` holds the main figures of run 39 (runs 13 to 37 wrote earlier layouts'); the sign-off command
+otherwise. ``signoff.csv`` holds the main figures of run 40 (runs 13 to 39 wrote earlier layouts'); the sign-off command
 wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compares later runs with it.
 
 .. list-table::
@@ -418,3 +418,14 @@ wrote it (``make signoff SIGNOFF_FLAGS=--record``), and its record check compare
      - 0 (router and kit deck)
      - 2,520,178 (cells)
      - ``039_whole_signoff_fdd092c.rst``
+   * - 40
+     - 6777e3e
+     - whole sign-off of the candidate for release 1.4 (ECO layout with the SRAM clock trim), SIGNOFF PASS,
+       ``runs/signoff.csv`` renewed; every own check and the views check pass; release bars not run
+     - +0.486
+     - 0.00
+     - +0.076 fast (func)
+     - 2 (last global route)
+     - 0 (router and kit deck)
+     - 2,520,281 (cells)
+     - ``040_whole_signoff_6777e3e.rst``
