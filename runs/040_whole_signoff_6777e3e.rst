@@ -1,5 +1,5 @@
 Run 40: whole sign-off of 6777e3e, the candidate for release 1.4 with the macro clock trim
-=========================================================================================
+==========================================================================================
 
 Commit 6777e3e changes the ECO stage (``flow/eco.tcl``, ``flow/config_route.mk``) and nothing else. The
 design is fdd092c's, whose deskew change and bench runs run 39's record gives
